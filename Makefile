@@ -50,9 +50,13 @@ ci: ci-signoff ci-flow
 # Sign-off
 # --------------------------------------------------------------------
 
+# The own checks run whatever the command's verdict, and either failure
+# fails the target.
 signoff: flow backend
-	$(SIGNOFF) run $(CONFIG) --out build/signoff-full
-	$(MAKE) backend-checks
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff-full || status=1; \
+	$(MAKE) backend-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -29,25 +29,6 @@ BACKEND_COMMON := flow/scripts/setup.tcl constraints/fme_func.sdc
 .PHONY: cts route eco finish views backend xcheck scan-sim measure backend-checks backend-clean
 
 # --------------------------------------------------------------------
-# Content stamps
-# --------------------------------------------------------------------
-
-# A stage depends on the checksum files of its inputs.  Each checksum
-# file is rewritten only when the content changes, so a touched but
-# unchanged input rebuilds nothing.
-STAMPS := $(FLOW_BUILD)/stamps
-stamps  = $(patsubst %,$(STAMPS)/%.md5,$(1))
-
-$(STAMPS)/%.md5: % FORCE
-	@mkdir -p $(@D)
-	@md5sum $* | cmp -s - $@ || md5sum $* > $@
-
-.PRECIOUS: $(STAMPS)/%.md5
-
-.PHONY: FORCE
-FORCE:
-
-# --------------------------------------------------------------------
 # Clock tree, route, ECO, finish
 # --------------------------------------------------------------------
 

@@ -22,12 +22,37 @@ ORFS_MAKE     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: synth floorplan scan place clone stitch image flow ci-flow early check-floorplan flow-clean
 
 # --------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------
+
+# A stage depends on the checksum files of its inputs.  Each checksum
+# file is rewritten only when the content changes, so a touched but
+# unchanged input rebuilds nothing.
+STAMPS := $(FLOW_BUILD)/stamps
+stamps  = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+.PRECIOUS: $(STAMPS)/%.md5
+
+.PHONY: FORCE
+FORCE:
+
+# --------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------
 
+# ORFS rebuilds by file dates, so its results are cleared whenever an
+# input's content has changed.
+
 synth: $(FLOW_BUILD)/synth/fme_synth.v
 
-$(FLOW_BUILD)/synth/fme_synth.v: $(FME_RTL_FILES) flow/config.mk constraints/fme_func.sdc
+FME_RTL_LOCAL := $(patsubst $(CURDIR)/%,%,$(FME_RTL_FILES))
+
+$(FLOW_BUILD)/synth/fme_synth.v: $(call stamps,$(FME_RTL_LOCAL) design.json flow/config.mk constraints/fme_func.sdc)
+	rm -rf $(ORFS_RESULTS)
 	$(ORFS_MAKE) synth
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -46,27 +71,27 @@ image:     $(FLOW_BUILD)/image/fme_place.png
 
 FLOW_COMMON := flow/scripts/setup.tcl constraints/fme_func.sdc
 
-$(FLOW_BUILD)/floorplan/fme_floorplan.odb: $(FLOW_BUILD)/synth/fme_synth.v flow/scripts/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/floorplan/fme_floorplan.odb: $(call stamps,$(FLOW_BUILD)/synth/fme_synth.v flow/scripts/floorplan.tcl $(FLOW_COMMON))
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/scripts/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 
-$(FLOW_BUILD)/scan/fme_scan.odb: $(FLOW_BUILD)/floorplan/fme_floorplan.odb flow/scripts/scan_swap.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/scan/fme_scan.odb: $(call stamps,$(FLOW_BUILD)/floorplan/fme_floorplan.odb flow/scripts/scan_swap.tcl $(FLOW_COMMON))
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/scripts/scan_swap.tcl > $(@D)/scan_swap.log 2>&1 || { tail -20 $(@D)/scan_swap.log; exit 1; }
 
-$(FLOW_BUILD)/place/fme_place.odb: $(FLOW_BUILD)/scan/fme_scan.odb flow/scripts/place.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/place/fme_place.odb: $(call stamps,$(FLOW_BUILD)/scan/fme_scan.odb flow/scripts/place.tcl $(FLOW_COMMON))
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/scripts/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 
-$(FLOW_BUILD)/clone/fme_clone.odb: $(FLOW_BUILD)/place/fme_place.odb flow/scripts/clone.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/clone/fme_clone.odb: $(call stamps,$(FLOW_BUILD)/place/fme_place.odb flow/scripts/clone.tcl $(FLOW_COMMON))
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/scripts/clone.tcl > $(@D)/clone.log 2>&1 || { tail -20 $(@D)/clone.log; exit 1; }
 
-$(FLOW_BUILD)/stitch/fme_stitch.odb: $(FLOW_BUILD)/clone/fme_clone.odb flow/scripts/stitch.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/stitch/fme_stitch.odb: $(call stamps,$(FLOW_BUILD)/clone/fme_clone.odb flow/scripts/stitch.tcl $(FLOW_COMMON))
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/scripts/stitch.tcl > $(@D)/stitch.log 2>&1 || { tail -20 $(@D)/stitch.log; exit 1; }
 
-$(FLOW_BUILD)/image/fme_place.png: $(FLOW_BUILD)/stitch/fme_stitch.odb flow/scripts/image.tcl flow/scripts/image.py
+$(FLOW_BUILD)/image/fme_place.png: $(call stamps,$(FLOW_BUILD)/stitch/fme_stitch.odb flow/scripts/image.tcl flow/scripts/image.py)
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/scripts/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 	python3 flow/scripts/image.py $(@D)/fme_boxes.txt $@

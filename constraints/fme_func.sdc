@@ -104,22 +104,24 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # data and write flag are held while the request is high, so the core
 # samples them two cycles after the synchronized request at the
 # earliest.  All are bounded by one core period, and hold is not checked.
+# Each bound ends on register data pins, so a scan_out port timed
+# against the same clock keeps its own budget.
 set apb_to_core [get_cells {u_apb.request_q* u_apb.hold_word_q* u_apb.hold_data_q* u_apb.hold_write_q*}]
-set_max_delay 889 -ignore_clock_latency -from $apb_to_core -to [get_clocks clk]
-set_false_path -hold -from $apb_to_core -to [get_clocks clk]
+set_max_delay 889 -ignore_clock_latency -from $apb_to_core -to [all_registers -clock clk -data_pins]
+set_false_path -hold -from $apb_to_core -to [all_registers -clock clk -data_pins]
 
 # The acknowledge and the core reset enter two-flop synchronizers on the
 # APB side.  Read data are held while the acknowledge is high.  Same
 # bound, no hold check.
 set core_to_apb [get_cells {u_apb.ack_q* u_apb.core_rdata_q* u_core_reset.sync_q* u_core_reset.delayed_q*}]
-set_max_delay 889 -ignore_clock_latency -from $core_to_apb -to [get_clocks pclk]
-set_false_path -hold -from $core_to_apb -to [get_clocks pclk]
+set_max_delay 889 -ignore_clock_latency -from $core_to_apb -to [all_registers -clock pclk -data_pins]
+set_false_path -hold -from $core_to_apb -to [all_registers -clock pclk -data_pins]
 
 # Scan lockup latches (present once the chains are stitched) pass a
 # chain from clk flops to pclk flops.  In this mode that path carries
 # nothing, and it is bounded like the other crossings.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-  set_max_delay 889 -ignore_clock_latency -from $lockups -to [get_clocks pclk]
-  set_false_path -hold -from $lockups -to [get_clocks pclk]
+  set_max_delay 889 -ignore_clock_latency -from $lockups -to [all_registers -clock pclk -data_pins]
+  set_false_path -hold -from $lockups -to [all_registers -clock pclk -data_pins]
 }

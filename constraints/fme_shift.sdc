@@ -82,11 +82,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # where every flop takes SI.  They keep the bound of the functional
 # mode and no hold check, because the two clock trees are not balanced
 # against each other.
+# Each bound ends on register data pins, so a scan_out port timed
+# against the same clock keeps its own budget.
 set apb_to_core [get_cells {u_apb.request_q* u_apb.hold_word_q* u_apb.hold_data_q* u_apb.hold_write_q*}]
-set_max_delay 889 -ignore_clock_latency -from $apb_to_core -to [get_clocks clk]
-set_false_path -hold -from $apb_to_core -to [get_clocks clk]
+set_max_delay 889 -ignore_clock_latency -from $apb_to_core -to [all_registers -clock clk -data_pins]
+set_false_path -hold -from $apb_to_core -to [all_registers -clock clk -data_pins]
 
 # Acknowledge, core reset view and read data, bounded alike
 set core_to_apb [get_cells {u_apb.ack_q* u_apb.core_rdata_q* u_core_reset.sync_q* u_core_reset.delayed_q*}]
-set_max_delay 889 -ignore_clock_latency -from $core_to_apb -to [get_clocks pclk]
-set_false_path -hold -from $core_to_apb -to [get_clocks pclk]
+set_max_delay 889 -ignore_clock_latency -from $core_to_apb -to [all_registers -clock pclk -data_pins]
+set_false_path -hold -from $core_to_apb -to [all_registers -clock pclk -data_pins]

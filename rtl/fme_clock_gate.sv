@@ -9,7 +9,9 @@ module fme_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  // The memory clock pin is 25 fF, which the strongest gate drives
+  // within the 60 ps clock slew limit.
+  ICGx8DC_ASAP7_75t_R u_icg (
     .GCLK (gated_clk),
     .ENA  (enable),
     .SE   (test_enable),

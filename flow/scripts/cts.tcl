@@ -19,16 +19,113 @@ set_wire_rc -clock -layer M5
 
 repair_clock_inverters
 
-# The memory clock pins hang on their port clock gates, which the tree
-# builder puts on its macro tree and balances by their insertion delay.
-# The memory pins then land near the register mean, so they stay
-# connected.  Note that the gates' own CLK pins run early by the gate
-# delay, which the enable paths must absorb.
+# Memory clock gates
+#
+# The tree builder treats the gates in front of the memories as macro
+# sinks and drives them from a tree of their own near the root, so their
+# CLK pins ran 150 to 200 ps ahead of the registers and the enable paths
+# lost that much.  They are taken off the clock before the tree is built
+# and then hung on the nearest register leaf of their own clock, so the
+# memories are clocked a gate delay after the registers.
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  lappend gates [list $inst [$net getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $gates] clock gates taken off the clock"
+
+# Each gate goes next to the clock pin of its memory, since a gate left
+# where global placement put it drove 25 fF of wire at 290 ps of slew.
+foreach gate $gates {
+  set inst [lindex $gate 0]
+  set pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+  }
+  if {$pin eq ""} {
+    error "cts: [$inst getName] drives no memory clock pin"
+  }
+  set box [$pin getBBox]
+  set macro [[$pin getInst] getBBox]
+  set width [[$inst getMaster] getWidth]
+  if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+    set x [expr {[$macro xMin] - $width}]
+  } else {
+    set x [$macro xMax]
+  }
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
 clock_tree_synthesis \
   -buf_list  BUFx12_ASAP7_75t_L \
   -root_buf  BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# The source net of a clock buffer, followed up to the port
+proc clock_root {inst} {
+  global block
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return "" }
+    if {[llength [$net getBTerms]]} { return [$net getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set inst $driver
+  }
+  return ""
+}
+
+# Buffers whose output net reaches register clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set registers 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential] && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$registers == 0} continue
+  lassign [$inst getLocation] x y
+  lappend leaves [list [clock_root $inst] $x $y [$output getNet]]
+}
+
+foreach gate $gates {
+  lassign $gate inst root
+  lassign [$inst getLocation] gate_x gate_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_root x y net
+    if {$leaf_root ne $root} continue
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf of $root for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $best
+  puts [format "cts: %s on %s, %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
 
 estimate_parasitics -placement
 detailed_placement

@@ -7,6 +7,9 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/fme.toml
 
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
 .PHONY: all model cases bench mutants coverage ci ci-signoff signoff clean
 
 all: flow
@@ -42,7 +45,7 @@ coverage:
 # --------------------------------------------------------------------
 
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci: ci-signoff ci-flow
 
@@ -54,7 +57,7 @@ ci: ci-signoff ci-flow
 # fails the target.
 signoff: flow backend
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff-full || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) backend-checks || status=1; \
 	exit $$status
 

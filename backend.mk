@@ -9,6 +9,7 @@ OPENROAD_RUN  ?= openroad -exit -no_init -threads $(FLOW_THREADS)
 
 STITCH_ODB    := $(FLOW_BUILD)/stitch/fme_stitch.odb
 CTS_ODB       := $(FLOW_BUILD)/cts/fme_cts.odb
+GRT_ODB       := $(FLOW_BUILD)/grt/fme_grt.odb
 ROUTE_ODB     := $(FLOW_BUILD)/route/fme_route.odb
 ROUTE_SPEF    := $(FLOW_BUILD)/route/fme_route.spef
 ECO_FUNC      := $(FLOW_BUILD)/eco/fme_eco_func
@@ -26,13 +27,14 @@ FINISH_INPUT  ?= $(ECO_ODB)
 
 BACKEND_COMMON := flow/scripts/setup.tcl constraints/fme_func.sdc
 
-.PHONY: cts route eco finish views backend xcheck scan-sim measure backend-checks backend-clean
+.PHONY: cts grt route eco finish views picture backend xcheck scan-sim measure stage-slack clone-chains backend-checks backend-clean
 
 # --------------------------------------------------------------------
 # Clock tree, route, ECO, finish
 # --------------------------------------------------------------------
 
 cts:    $(CTS_ODB)
+grt:    $(GRT_ODB)
 route:  $(ROUTE_ODB)
 eco:    $(ECO_ODB)
 finish: $(FINAL_ODB)
@@ -41,7 +43,11 @@ $(CTS_ODB): $(call stamps,$(STITCH_ODB) flow/scripts/cts.tcl $(BACKEND_COMMON))
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/scripts/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 
-$(ROUTE_ODB) $(ROUTE_SPEF) &: $(call stamps,$(CTS_ODB) flow/scripts/route.tcl $(BACKEND_COMMON))
+$(GRT_ODB): $(call stamps,$(CTS_ODB) flow/scripts/grt.tcl $(BACKEND_COMMON))
+	mkdir -p $(@D)
+	$(OPENROAD_RUN) flow/scripts/grt.tcl > $(@D)/grt.log 2>&1 || { tail -20 $(@D)/grt.log; exit 1; }
+
+$(ROUTE_ODB) $(ROUTE_SPEF) &: $(call stamps,$(GRT_ODB) flow/scripts/route.tcl $(BACKEND_COMMON))
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/scripts/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 
@@ -59,6 +65,14 @@ $(ECO_ODB) $(ECO_SPEF) &: $(call stamps,$(ECO_FUNC).odb $(ECO_FUNC).spef flow/sc
 $(FINAL_ODB) $(FINAL_GDS) $(FINAL_V) $(FINAL_SPEF) &: $(call stamps,$(FINISH_INPUT) flow/scripts/finish.tcl $(BACKEND_COMMON))
 	mkdir -p $(@D)
 	FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD_RUN) flow/scripts/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+
+FINAL_PNG     := $(FLOW_BUILD)/final/fme_final.png
+PYTHON_EXE    ?= python3
+
+picture: $(FINAL_PNG)
+
+$(FINAL_PNG): $(call stamps,$(FINAL_GDS) flow/scripts/gds_image.py)
+	$(PYTHON_EXE) flow/scripts/gds_image.py $(FINAL_GDS) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
 
 # --------------------------------------------------------------------
 # Hand-off views
@@ -86,7 +100,7 @@ $(VIEWS)/fme.lef $(VIEWS)/fme.v $(VIEWS)/fme.gds &: $(VIEW_INPUTS)
 	mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/views_abstract.log 2>&1 || { tail -20 $(@D)/views_abstract.log; exit 1; }
 
-backend: views
+backend: views picture
 
 # --------------------------------------------------------------------
 # Own sign-off checks
@@ -102,8 +116,18 @@ measure:
 	openroad -exit -no_init -threads 1 scripts/measure_targets.tcl 2>&1 | tee $(FLOW_BUILD)/measure_targets.log; \
 	  exit $${PIPESTATUS[0]}
 
-backend-checks: xcheck scan-sim measure
+stage-slack:
+	mkdir -p $(FLOW_BUILD)/checks
+	FME_STAGE_DB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/stage_slack.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/checks/stage_slack.log; exit $${PIPESTATUS[0]}
+
+clone-chains:
+	mkdir -p $(FLOW_BUILD)/checks
+	FME_STITCH_DB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/clone_chains.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/checks/clone_chains.log; exit $${PIPESTATUS[0]}
+
+backend-checks: xcheck scan-sim measure stage-slack clone-chains
 
 backend-clean:
-	rm -rf $(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final \
+	rm -rf $(FLOW_BUILD)/cts $(FLOW_BUILD)/grt $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final \
 	       $(VIEWS) $(STAMPS)

@@ -5,7 +5,7 @@
 # Usage: openroad -exit -no_init scripts/stage_slack.tcl
 # FME_STAGE_DB names the database (default: the latest stage written),
 # FME_STAGE_SPEF an extracted parasitics file to read in place of the
-# placement estimate. Every pipeline register carries its stage in its
+# placement estimate (default: the final SPEF with the final database). Every pipeline register carries its stage in its
 # name (_sNN_), so the endpoints are found by query.
 
 source flow/scripts/setup.tcl
@@ -14,7 +14,7 @@ set database ""
 if {[info exists ::env(FME_STAGE_DB)]} {
   set database $::env(FME_STAGE_DB)
 } else {
-  foreach stage {final eco route cts stitch place} {
+  foreach stage {final eco route grt cts stitch place} {
     if {[file exists $build/$stage/fme_$stage.odb]} {
       set database $build/$stage/fme_$stage.odb
       break
@@ -26,9 +26,28 @@ if {$database eq "" || ![file exists $database]} {
   exit 1
 }
 
+# Once the tree is built, the port budgets follow it and the clocks
+# are propagated.
+set built [expr {![regexp {(stitch|place)\.odb$} $database]}]
+set ::clock_tree_built $built
 open_stage $database
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+
+set spef ""
 if {[info exists ::env(FME_STAGE_SPEF)]} {
-  read_spef $::env(FME_STAGE_SPEF)
+  set spef $::env(FME_STAGE_SPEF)
+} elseif {[string match *fme_final.odb $database]} {
+  set spef [file rootname $database].spef
+}
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    puts "stage_slack: FAIL missing $spef"
+    exit 1
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 } else {
   estimate_parasitics -placement
 }

@@ -52,6 +52,10 @@ A transfer on a stream, descriptor or result port completes on a rising
 edge of ``clk`` at which valid and ready are both high. Valid must stay
 high, with its data stable, until the transfer completes.
 
+``scan_en`` and ``test_mode`` must be held low in functional operation.
+``scan_out`` carries chain data only while ``scan_en`` is high, and must
+not be read otherwise.
+
 2 Streams
 =========
 
@@ -182,8 +186,10 @@ no reset value and must be written before the first descriptor.
 6.2 Transfers
 -------------
 
-Every access to a register crosses to the ``clk`` domain and waits for
-it, so PREADY is low for several ``pclk`` cycles. An access to an
+The slave takes a transfer from PSEL in its setup phase and answers in
+the access phase, so it does not read PENABLE. Every access to a
+register crosses to the ``clk`` domain and waits for it, so PREADY is
+low for several ``pclk`` cycles. An access to an
 address outside the map, or with PADDR bits 1..0 not zero, gets PSLVERR
 at once and changes nothing.
 

@@ -188,7 +188,7 @@ comparator stage for its last lane group (``L = 21``, section 4.3).
 6. The controller is idle in the cycle after the load. The next block's
    cycle 0 follows the first idle cycle in which a descriptor, a full
    window buffer and a full source buffer are present and no table write
-   waits (section 7.3).
+   waits (section 7.4).
 
 A malformed block loads its result at the end of cycle 1.
 
@@ -414,7 +414,23 @@ only, with the block's power pins on M9. Straps on M5 cross each memory's
 M4 rails. Signals use M1 to M7. The static IR drop limit is 3% per rail,
 counting each memory's Liberty power plus 2 mW.
 
-7.3 Table writes
+7.3 Clock trees
+---------------
+
+``clk`` is distributed by a buffered tree of BUFx12 cells on M4 to M7,
+which the tree builder balances over the registers. The 14 memory clock
+gates are kept off the tree while it is built. Each gate is then placed
+beside the clock pin of its memory and connected to the nearest register
+leaf, so a memory is clocked one gate delay after the registers around
+it, and the enable path into the gate has a full cycle. Each memory clock
+pin is 25 fF, which an ICGx8DC drives within the clock slew limit of
+60 ps at TT. ``pclk`` has a small tree of its own.
+
+Port budgets count from the mean clock arrival at the registers. Every
+register on a port path must lie within 44 ps (5% of the period) of that
+mean at every corner.
+
+7.4 Table writes
 ----------------
 
 A table or lambda write waits until no block is in progress and is then

@@ -38,7 +38,7 @@ cd "$root"
 sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 blackboxes="--blackboxed-module ICGx8DC_ASAP7_75t_R --blackboxed-module fakeregfile_128x64"
 read="read_slang --top fme --keep-hierarchy --ignore-assertions $blackboxes $sources scripts/icg_model.v tb/fakeregfile_128x64.v"
-yosys -q -m slang -l "$work/elaborate.log" \
+yosys -q -l "$work/elaborate.log" \
   -p "$read; proc -norom; bwmuxmap; opt_clean; write_verilog -noattr $work/fme_rtl.v" \
   || { echo "XCHECK FAIL: elaboration failed, see $work/elaborate.log"; exit 1; }
 

@@ -78,3 +78,74 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "test_mode"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# Crossings between pclk and clk
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.apb_prdata", "u_apb.hold_data_q"]
+to     = ["scan_out"]
+reason = "chains that end on pclk flops drive scan_out, which carries data only in the shift mode, where both clocks come from the tester's one source"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_q", "u_apb.ack_q"]
+reason = "APB request into the core and its acknowledge back, each a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.sync_q", "u_core_reset.delayed_q"]
+reason = "core reset state seen from the APB side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_word_q", "u_apb.hold_data_q", "u_apb.hold_write_q"]
+reason = "APB address, data and write flag, held while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.core_rdata_q"]
+reason = "read data, held while the synchronized acknowledge is high"
+
+# Reset pins
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds the reset pins while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset pin enters its domain's reset synchronizer"
+
+# Structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to pclk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the slave takes a transfer from PSEL in its setup phase and answers in the access phase, so PENABLE carries nothing it needs"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register holds at most 16 bits, so the upper half of PWDATA is not stored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "every register holds at most 16 bits, and unused bits read 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits 127:125 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_win_tdata[60]", "s_win_tdata[61]", "s_win_tdata[62]", "s_win_tdata[63]"]
+reason = "a window beat carries six 10-bit samples in bits 59:0, and bits 63:60 are ignored"

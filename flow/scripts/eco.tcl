@@ -40,10 +40,14 @@ set hold_slack  [sta::worst_slack_cmd min]
 puts [format "ECO %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   $mode [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 
-set repair_setup [expr {$mode eq "func" && $setup_slack < 0}]
-set repair_hold  [expr {$hold_slack < 0}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO $mode: $electrical slew and capacitance violations"
 
-if {!$repair_setup && !$repair_hold} {
+set repair_setup  [expr {$mode eq "func" && $setup_slack < 0}]
+set repair_hold   [expr {$hold_slack < 0}]
+set repair_limits [expr {$mode eq "func" && $electrical > 0}]
+
+if {!$repair_setup && !$repair_hold && !$repair_limits} {
   puts "ECO $mode: nothing to repair, database passed through"
   write_db $output.odb
   file copy -force $spef $output.spef
@@ -63,8 +67,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Hold first, with few buffers, then setup by sizing and buffering
-# alone, so the edits stay local to the failing paths.
+# Slew and capacitance first, then hold with few buffers, then setup
+# by sizing and buffering alone, so the edits stay local to the failing
+# nets and paths.
+if {$repair_limits} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
 if {$repair_hold} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 }
@@ -142,3 +150,4 @@ report_worst_slack -max  >  $reports/${mode}_after.rpt
 report_tns -max          >> $reports/${mode}_after.rpt
 report_worst_slack -min  >> $reports/${mode}_after.rpt
 report_tns -min          >> $reports/${mode}_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${mode}_electrical.rpt

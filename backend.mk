@@ -22,8 +22,10 @@ FINAL_SPEF    := $(FLOW_BUILD)/final/fme_final.spef
 VIEWS         := $(FLOW_BUILD)/views
 
 # Each ECO pass passes the database through when its mode's timing is
-# met.  FINISH_INPUT=$(ROUTE_ODB) leaves the stage out.
-FINISH_INPUT  ?= $(ECO_ODB)
+# met.  FINISH_INPUT=$(ROUTE_ODB) leaves the stage out, and
+# ECO_SHIFT_INPUT=$(basename $(ROUTE_ODB)) the functional pass.
+FINISH_INPUT    ?= $(ECO_ODB)
+ECO_SHIFT_INPUT ?= $(ECO_FUNC)
 
 BACKEND_COMMON := flow/scripts/setup.tcl constraints/fme_func.sdc
 
@@ -57,9 +59,9 @@ $(ECO_FUNC).odb $(ECO_FUNC).spef &: $(call stamps,$(ROUTE_ODB) $(ROUTE_SPEF) flo
 	ECO_MODE=func ECO_INPUT=$(ROUTE_ODB) ECO_SPEF=$(ROUTE_SPEF) ECO_OUTPUT=$(ECO_FUNC) \
 	  $(OPENROAD_RUN) flow/scripts/eco.tcl > $(@D)/eco_func.log 2>&1 || { tail -20 $(@D)/eco_func.log; exit 1; }
 
-$(ECO_ODB) $(ECO_SPEF) &: $(call stamps,$(ECO_FUNC).odb $(ECO_FUNC).spef flow/scripts/eco.tcl constraints/fme_shift.sdc $(BACKEND_COMMON))
+$(ECO_ODB) $(ECO_SPEF) &: $(call stamps,$(ECO_SHIFT_INPUT).odb $(ECO_SHIFT_INPUT).spef flow/scripts/eco.tcl constraints/fme_shift.sdc $(BACKEND_COMMON))
 	mkdir -p $(@D)
-	ECO_MODE=shift ECO_INPUT=$(ECO_FUNC).odb ECO_SPEF=$(ECO_FUNC).spef ECO_OUTPUT=$(basename $(ECO_ODB)) \
+	ECO_MODE=shift ECO_INPUT=$(ECO_SHIFT_INPUT).odb ECO_SPEF=$(ECO_SHIFT_INPUT).spef ECO_OUTPUT=$(basename $(ECO_ODB)) \
 	  $(OPENROAD_RUN) flow/scripts/eco.tcl > $(@D)/eco_shift.log 2>&1 || { tail -20 $(@D)/eco_shift.log; exit 1; }
 
 $(FINAL_ODB) $(FINAL_GDS) $(FINAL_V) $(FINAL_SPEF) &: $(call stamps,$(FINISH_INPUT) flow/scripts/finish.tcl $(BACKEND_COMMON))

@@ -10,6 +10,18 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ====================================================================
+# Port buffers
+# ====================================================================
+
+# Every signal port drives or is driven by a buffer of its own, so the
+# loads seen at the boundary are known.  Case analysis would hide
+# scan_en and test_mode from buffer_ports, so it is lifted for the step.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+read_sdc constraints/fme_func.sdc
+
+# ====================================================================
 # Global placement
 # ====================================================================
 

@@ -292,6 +292,33 @@ while {$removed} {
   }
 }
 
+# The chains end on the scan ports themselves, so each scan port gets
+# its buffer here, beside the port.
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]} continue
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_${direction}_buffer_$index"]
+  set inner  [odb::dbNet_create $block "scan_${direction}_buffered_$index"]
+  if {$direction eq "in"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
 # The resizer leaves nets under case analysis alone, so scan_en would
 # stay one net to every scan flop.  It is buffered with the case
 # analysis lifted.

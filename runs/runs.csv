@@ -3,3 +3,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells
 002-timing-repair,2026-12-19,place (legalized; timing repair stopped),-122.3,-13839,,,,,66082
 003-first-placement,2026-12-20,place + scan stitch,-66.4,-3441,-14.0,0,,8705.9,65523
 004-cloned-placement,2026-12-20,place + clone + scan stitch,-32.1,-361,-12.7,,,,66535
+005-memory-clock-gates,2026-12-20,cts (28000-cell test design with stub datapath),11.5,0,9.0,,,,
+006-first-full-pass,2026-12-20,final (GDS and views; sign-off run),-1.5,-1.5,4.4,0,0,9434.6,70245

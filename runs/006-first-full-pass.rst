@@ -242,3 +242,98 @@ between, since the flow inserted no port buffers. Placement and
 stitching now buffer every signal port (commit e212acf); a run of those
 stages on this run's scan database left no port unbuffered, but it has
 not been routed.
+
+10 Own checks
+=============
+
+``make backend-checks`` ran on the final database and netlist. Each
+check passed:
+
+.. code-block:: text
+
+   XCHECK PASS: 511 samples, every control output known
+   SCAN PASS: 16 chains, 2086 bits compared, longest chain 515
+   MEASURE PASS
+   clone_chains: PASS 37 registers, every copy on a chain
+
+The scan shift simulation (Icarus, the final netlist with Liberty cell
+models) failed as it must with the SI of a flop in chain 5 held low
+(``--break-chain 5``, broken at ``u_apb.rate_col_q[12][5]``). The
+clone check first failed on three copies whose SI now comes through a
+hold buffer, because it took only a flop, a lockup latch or a port as a
+chain driver. It now follows buffers back to the driver, passes on the
+final database, and still fails on a copy of it with the SI of
+``u_vfilter.valid_s06_q`` copy 3 disconnected.
+
+The target measurement gave the figures below.
+
+==========================  ========================  ==================
+Target                      Value                     Limit
+==========================  ========================  ==================
+Utilization at floorplan    55.9%                     56% +/- 1
+Utilization, final          59.9%                     (reported)
+SLVT share                  9.3% (6,537 of 70,245)    at most 32%
+Scan chains                 513 to 515 flops (0.4%)   16, within 10%
+Scan flops on chains        8,218 of 8,218            all
+Pins off their side         0 of 425                  0
+Signal wires above M7       0                         0
+clk insertion, SS / FF      246.0 / 143.6 ps          (reported)
+clk skew, SS / FF           30.2 / 26.0 ps            (reported)
+pclk insertion, SS / FF     71.7 / 40.8 ps            (reported)
+==========================  ========================  ==================
+
+11 Stage slack and cloned registers
+===================================
+
+The worst setup slack of each pipeline stage on the final database,
+with its extracted parasitics at SS, from ``scripts/stage_slack.tcl``:
+
+=====  =========  ==========
+Stage  Registers  WNS (ps)
+=====  =========  ==========
+s00    20         379.1
+s01    268        339.8
+s02    254        5.3
+s03    468        17.9
+s04    164        7.8
+s05    129        20.5
+s06    679        14.5
+s07    224        16.1
+s08    47         20.3
+s09    70         104.2
+s10    67         23.4
+s11    250        19.4
+s12    70         23.6
+s13    24         25.0
+=====  =========  ==========
+
+The one failing endpoint of the design, ``u_step.res_data[61]``, is a
+result register of the step controller from the ``res_ready`` port,
+which has no stage in its name and is not in the table.
+
+``scripts/clone_chains.tcl`` lists every cloned register with its sinks
+when it was cloned and the loads of each copy on the final database.
+The widest ones are:
+
+.. code-block:: text
+
+   Register                         Sinks Copies  Sinks per copy                   Loads per copy after repair
+   u_cost.valid_s10_q                1250      8  156 156 156 157 156 156 156 157  2 18 23 39 2 29 27 39
+   u_hfilter.col_first_s01_q          255      8  31 32 32 32 32 32 32 32          2 33 33 33 33 33 33 33
+   u_vfilter.valid_s06_q              317      8  39 40 39 40 39 40 40 40          4 10 10 9 11 14 8 8
+
+The full list of 37 registers is the check's output
+(``make clone-chains``).
+
+12 Not checked
+==============
+
+The run was not one ``make signoff`` from an empty checkout, so the
+rebuild from committed files alone is still to be shown. The
+functional ECO pass made the design worse and was set aside, so the
+remaining slew misses and the setup miss had no ECO. The port buffers
+and the larger slew margin at global route are committed and have not
+been carried through routing. The memory timing rests on a typical-only
+model derated by 10%. The flow's own IR estimate (6.9%) and the sign-off
+figure (1.89%) differ in power and feed points, and the grid was not
+tuned further.

@@ -6,7 +6,7 @@
 # Reads the clone stage's report and the stitched database, and lists
 # every cloned register and copy with its sinks when cloned and its
 # loads after repair, and checks its chain input and scan enable. A register or copy whose SI is not driven by a flop, a
-# lockup latch or a scan_in port, or whose SE is not on scan_en, fails.
+# lockup latch or a scan_in port, through buffers only, or whose SE is not on scan_en, fails.
 
 set build    build/fme
 set report   $build/clone/reports/clones.rpt
@@ -22,26 +22,30 @@ foreach file [list $report $database] {
 read_db $database
 set block [ord::get_db_block]
 
+# Follow SI back through hold buffers to a flop, a lockup latch or a port
 proc chain_driver {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     return ""
   }
   set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach bterm [$net getBTerms] {
-    return "port [$bterm getName]"
-  }
-  foreach other [$net getITerms] {
-    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set next "NULL"
+    foreach other [$net getITerms] {
+      if {[[$other getMTerm] getIoType] ne "OUTPUT"} continue
       set source [$other getInst]
-      if {[[$source getMaster] isSequential] || [string match "DLL*" [[$source getMaster] getName]]} {
+      set cell [[$source getMaster] getName]
+      if {[[$source getMaster] isSequential] || [string match "DLL*" $cell]} {
         return [$source getName]
       }
-      return ""
+      if {[regexp {^(BUF|HB)} $cell]} {
+        set next [[$source findITerm A] getNet]
+      }
     }
+    set net $next
   }
   return ""
 }

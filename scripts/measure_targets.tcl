@@ -25,7 +25,7 @@ proc measure {name body} {
 # ====================================================================
 
 # The final database, else the latest stage's, unless one is named.
-set stages {final eco route cts stitch place}
+set stages {final eco route grt cts stitch place}
 set database ""
 if {[info exists ::env(MEASURE_ODB)]} {
   set database $::env(MEASURE_ODB)

@@ -30,7 +30,10 @@ estimate_parasitics -global_routing
 # Repair on global-route parasitics
 # ====================================================================
 
-repair_design -slew_margin 10 -cap_margin 10
+# Detailed routing added up to 4% of slew over the global-route
+# estimate on long nets, and slew repair after routing mis-sizes its
+# new buffers, so the margin is taken here.
+repair_design -slew_margin 20 -cap_margin 20
 
 global_route -start_incremental
 detailed_placement

@@ -186,7 +186,7 @@ were written, one openroad session for each corner.
 ==========
 
 ``signoff run signoff/fme.toml --record`` (signoff 1.6d) took 18
-minutes. It wrote ``runs/signoff.csv`` from this run. Its verdict was
+minutes, with the configuration of commit 5c4521a. It wrote ``runs/signoff.csv`` from this run. Its verdict was
 ``SIGNOFF FAIL``, because the pending list still held rows from run 004
 for checks that now pass. With those rows removed the open items are
 the two below. The table gives every check.
@@ -225,6 +225,15 @@ slack             open       setup -1.5 ps at SS in func; hold +4.4 ps
 goals             PASS       block cycles 4,415.9 (at most 4,700), cost latency 21 (at most 22)
 record            written    15 figures
 ================  =========  ==================================================
+
+A second full run, without ``--record`` and with the pending list
+reduced to the two open rows, ended as follows (19 minutes):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN fme (not signed off): 27 passed; open: slack, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults
 
 The one setup miss is at SS in the functional mode:
 

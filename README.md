@@ -16,9 +16,9 @@ cross, three in the north row and four in the south row.
 
 The design is **not signed off**. Run 006 carried the frozen RTL from
 synthesis to GDS and the hand-off views. The full `signoff` run on it
-passed every check but two: `slack` (setup -1.5 ps at SS on one
-endpoint) and `electrical` (23 slew misses on one net, 31 ports without
-a buffer). Both are listed in `signoff/pending` with their figures, and
+ends `SIGNOFF OPEN`. Every check passed but two, `slack` (setup
+-1.5 ps at SS on one endpoint) and `electrical` (23 slew misses on one
+net, 31 ports without a buffer). Both are listed in `signoff/pending` with their figures, and
 `runs/006-first-full-pass.rst` gives the run.
 
 ## Targets and results

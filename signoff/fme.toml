@@ -82,9 +82,9 @@ driver = "BUFx2_ASAP7_75t_R"
 # Crossings between pclk and clk
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.apb_prdata", "u_apb.hold_data_q"]
+from   = ["u_apb.*", "u_apb_reset.*"]
 to     = ["scan_out"]
-reason = "chains that end on pclk flops drive scan_out, which carries data only in the shift mode, where both clocks come from the tester's one source"
+reason = "a chain that ends on a pclk flop (which one depends on placement) drives scan_out, which carries data only in the shift mode, where both clocks come from the tester's one source"
 
 [[crossing]]
 scheme = "synchroniser"

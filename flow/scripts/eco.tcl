@@ -43,11 +43,15 @@ puts [format "ECO %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO $mode: $electrical slew and capacitance violations"
 
+# Slew and capacitance are repaired at global route, with margin.  Here
+# they are reported and left: repair_design after detailed routing has
+# no parasitics for the nets it creates (EST-0027, wire-load models),
+# and in one run its three new buffers turned 23 slew misses into 62
+# and -2.3 ps of setup into -39.8.
 set repair_setup  [expr {$mode eq "func" && $setup_slack < 0}]
 set repair_hold   [expr {$hold_slack < 0}]
-set repair_limits [expr {$mode eq "func" && $electrical > 0}]
 
-if {!$repair_setup && !$repair_hold && !$repair_limits} {
+if {!$repair_setup && !$repair_hold} {
   puts "ECO $mode: nothing to repair, database passed through"
   write_db $output.odb
   file copy -force $spef $output.spef
@@ -67,17 +71,15 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slew and capacitance first, then hold with few buffers, then setup
-# by sizing and buffering alone, so the edits stay local to the failing
-# nets and paths.
-if {$repair_limits} {
-  repair_design -slew_margin 5 -cap_margin 5
-}
+# Hold with few buffers, each a short net beside its load.  Setup by
+# sizing and threshold swap alone: no net is added, so every wire the
+# extraction measured stays valid for the repair's timing.
 if {$repair_hold} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 }
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap -max_utilization 85
+  repair_timing -setup -setup_margin 2 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -max_utilization 85
 }
 
 # Only new and resized cells may move during legalization.

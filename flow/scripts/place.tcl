@@ -22,6 +22,22 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 read_sdc constraints/fme_func.sdc
 
 # ====================================================================
+# Tie cells
+# ====================================================================
+
+# Synthesis gives the whole design one tie-low and one tie-high cell.
+# The tie-low net reaches unused memory inputs across the core and the
+# buffers of the constant read-data ports, and no later repair sizes a
+# net that a tie cell drives: at global route one tie cell drove 16
+# port buffers at 388 ps of slew against 320.  Each load gets its own
+# tie cell here, which the placer puts beside it.
+foreach {cell port} {TIELOx1 L TIEHIx1 H} {
+  foreach lib_pin [get_lib_pins */${cell}_ASAP7_75t_*/$port] {
+    repair_tie_fanout $lib_pin
+  }
+}
+
+# ====================================================================
 # Global placement
 # ====================================================================
 

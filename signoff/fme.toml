@@ -82,7 +82,7 @@ driver = "BUFx2_ASAP7_75t_R"
 # Crossings between pclk and clk
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.*", "u_apb_reset.*"]
+from   = ["u_apb.*"]
 to     = ["scan_out"]
 reason = "a chain that ends on a pclk flop (which one depends on placement) drives scan_out, which carries data only in the shift mode, where both clocks come from the tester's one source"
 

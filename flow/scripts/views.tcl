@@ -90,6 +90,9 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/fme.lef
   write_verilog -remove_cells {TAPCELL* FILLER*} $views/fme.v
   file copy -force $final/fme_final.gds $views/fme.gds
+  # The copy keeps the source's date, which is older than the content
+  # stamps, and make would then rebuild these views on every run.
+  file mtime $views/fme.gds [clock seconds]
   exit
 }
 

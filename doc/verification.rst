@@ -146,7 +146,7 @@ eleven runs took 4.2 s of RTL simulation together.
    signoff run signoff/fme.toml --only lock,design,bench,mutants,coverage
 
 The same checks run in CI on every landing since RTL freeze. The full
-sign-off run of run 006 gave the same figures on the frozen RTL.
+sign-off runs of runs 006 and 007 gave the same figures on the frozen RTL.
 
 ==========================  ===========================  ==========
 Figure                      Value                        Bar

@@ -9,17 +9,17 @@ flat hard macro, `fme`, in ASAP7 at 1.125 GHz (889 ps), with seven
 
 ![Routed fme macro, signal layers M2 to M7](runs/fme_final.png)
 
-The picture is the final GDS of run 006, drawn by
+The picture is the final GDS of run 007, drawn by
 `flow/scripts/gds_image.py` (`make picture`) with the signal layers M2
 to M7 only. The seven memories are the areas that only supply straps
 cross, three in the north row and four in the south row.
 
-The design is **not signed off**. Run 006 carried the frozen RTL from
-synthesis to GDS and the hand-off views. The full `signoff` run on it
-ends `SIGNOFF OPEN`. Every check passed but two, `slack` (setup
--1.5 ps at SS on one endpoint) and `electrical` (23 slew misses on one
-net, 31 ports without a buffer). Both are listed in `signoff/pending` with their figures, and
-`runs/006-first-full-pass.rst` gives the run.
+The design is **signed off**: `make signoff` in a fresh clone with an
+empty build folder rebuilt every result from synthesis to the GDS and
+the hand-off views (run 007), and the full `signoff` run on it ended
+`SIGNOFF PASS` with 27 checks passed and none open; the own checks
+passed as well. `signoff/pending` is empty. The run and how it was
+started are in `runs/007-signoff-pass.rst`.
 
 ## Targets and results
 
@@ -27,27 +27,32 @@ Each figure names the run that produced it (records in `runs/`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 889 ps, slack 0 | -1.5 ps on one endpoint in func (TT +92.9 ps, FF +147.1 ps) | 006, open |
-| Hold at SS and FF | 0 ps | +24.9 ps at SS, +4.4 ps at FF | 006 |
+| Core clock, setup at SS | 889 ps, slack 0 | +5.4 ps in func (TT +134.9 ps, FF +184.8 ps); shift +625.2 ps | 007 |
+| Hold at SS, TT and FF | 0 ps | +24.1 ps at SS, +14.4 ps at TT, +9.2 ps at FF | 007 |
 | Cost latency, last row read to comparator | 22 cycles | 21 | bench `test=workload` |
 | Block time, two moves per precision | 4,700 cycles | mean 4,415.9 (bench workload), worst 4,582 (model) | bench, `model/enumeration.txt` |
-| Cells | about 50,000 planned, 150,000 allowed | 66,543 after synthesis, 70,245 placed | 006 |
-| Outline | 1.6:1 rectangle | core 175.230 x 109.620 um, die 179.550 x 113.940 um | 006 (RTL freeze) |
-| Starting utilization | 56% | 55.9% | 006 |
-| Scan chains | 16, within 10% | 16 chains of 513 to 515 flops, every clone on a chain | 006 |
-| SLVT share | at most 32% of cells | 9.3% (6,537 of 70,245) | 006 |
-| Pin sides | streams west, result east, APB and clocks north | 0 pins off their side | 006 |
-| Signal layers | M1 to M7 | no signal wire above M7 | 006 |
-| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 30.2 ps, port skew 14.2 ps, slew 25.8 ps | 006 |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | 23 pins at up to 332.5 ps against 320 ps, 31 ports without a buffer | 006, open |
-| DRC, LVS | no error beyond a stock block's | 0 and clean | 006 |
-| Static IR drop | 3% per rail | 1.89% at 51.3 mW (workload at TT) | 006 |
-| Bench runs | all pass | 11 of 11 | `make bench` |
-| Coverage | 90% of lines and branches | 99.8% and 98.7% | `doc/verification.rst` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `doc/verification.rst` |
+| Cells | about 50,000 planned, 150,000 allowed | 66,543 after synthesis (61,379 logic cells), 69,845 placed | 007 |
+| Outline | 1.6:1 rectangle | core 175.230 x 109.620 um, die 179.550 x 113.940 um | 006 (RTL freeze), 007 |
+| Starting utilization | 56% | 55.9% (59.3% final) | 007 |
+| Scan chains | 16, within 10% | 16 chains of 513 to 515 flops, every clone on a chain | 007 |
+| SLVT share | at most 32% of cells | 9.5% (6,619 of 69,845) | 007 |
+| Pin sides | streams west, result east, APB and clocks north | 0 pins off their side | 007 |
+| Signal layers | M1 to M7 | no signal wire above M7 | 007 |
+| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 33.9 ps, port skew 8.0 ps, slew 25.6 ps | 007 |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 289.9 ps (320), worst load 16.4 fF (23.04), every port buffered | 007 |
+| DRC, LVS | no error beyond a stock block's | 0 and clean | 007 |
+| Static IR drop | 3% per rail | VDD 1.54%, VSS 1.96% at 51.3 mW (workload at TT) | 007 |
+| Bench runs | all pass | 11 of 11 | `make bench`, 007 |
+| Coverage | 90% of lines and branches | 99.8% and 98.7% | `doc/verification.rst`, 007 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `doc/verification.rst`, 007 |
 
-The per-stage slack table and the list of cloned registers with their
-fanout are in `runs/006-first-full-pass.rst`.
+The per-stage slack table is in `runs/007-signoff-pass.rst`; the list
+of cloned registers with their fanout is the output of
+`make clone-chains` (excerpt in `runs/006-first-full-pass.rst`).
+
+Setup at SS (+5.4 ps) and hold at FF (+9.2 ps) meet the limits with
+little to spare. The memory timing rests on the register file's
+typical-only model, derated by 10%.
 
 ## Status
 
@@ -57,13 +62,13 @@ above is computed for that netlist at 56% and 1.6:1.
 
 Closed: the specification, the reference model and its throughput
 enumeration, the full-size RTL, the self-checking testbench with
-coverage and mutants (all in CI), constraints for both modes, and every
-stage of the flow from synthesis to GDS and the hand-off views, with the
-project's own checks.
+coverage and mutants (all in CI), constraints for both modes, every
+stage of the flow from synthesis to GDS and the hand-off views with the
+project's own checks, and the sign-off of run 007.
 
-Open: the items of `signoff/pending`. The flow changes that answer them
-(port buffers in placement and stitching, the ECO's slew repair) are
-committed but have not yet been carried to a routed database.
+Open: nothing in `signoff/pending`. Run 007 was made by three starts
+of `make signoff` in one clone (the record says why); one uninterrupted
+start has not been timed.
 
 Flat timing across a hierarchy does not apply: the macro is one flat
 level.

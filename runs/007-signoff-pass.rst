@@ -311,6 +311,15 @@ the 37 cloned registers; the widest, ``u_cost.valid_s10_q``, fans out to
 - The three starts of make in one clone are not one uninterrupted
   ``make signoff``; every stage was nonetheless built by it from
   committed files in an empty build folder.
+- Repeat: one uninterrupted ``make signoff FLOW_THREADS=8`` was started
+  in a second fresh clone of commit 0ec0c4d (whose flow scripts differ
+  from the run's only in ``views.tcl``). Its floorplan, scan, placement,
+  clone, stitch, clock tree, global route, routed, both ECO and final
+  databases have the same MD5 sums as this run's, and the routed SPEF
+  differs only in its date line; the synthesized netlist differs only
+  in the source paths of its ``src`` attributes. At 8 threads the flow
+  repeats exactly to the final database. Its views, sign-off run and own
+  checks had not ended when this record was written.
 - The abstract views (LEF, netlist, GDS) were rebuilt by the third
   start although nothing had changed: the GDS copy kept its source's
   date, which is older than the content stamps. ``views.tcl`` now dates

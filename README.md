@@ -67,8 +67,10 @@ stage of the flow from synthesis to GDS and the hand-off views with the
 project's own checks, and the sign-off of run 007.
 
 Open: nothing in `signoff/pending`. Run 007 was made by three starts
-of `make signoff` in one clone (the record says why); one uninterrupted
-start has not been timed.
+of `make signoff` in one clone (the record says why). One uninterrupted
+start in a second clone repeated its databases exactly up to the final
+database; its views, sign-off run and own checks had not ended when the
+record was written.
 
 Flat timing across a hierarchy does not apply: the macro is one flat
 level.

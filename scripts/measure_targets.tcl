@@ -104,6 +104,31 @@ measure "utilization_pct" {
 }
 
 # ====================================================================
+# Outline
+# ====================================================================
+
+# The die is the boundary that chip integration places.  Its width may
+# miss 1.6 times its height by half a site, from rounding the core to
+# whole sites.
+measure "die_ratio" {
+  set die  [$block getDieArea]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set error_um [expr {abs([$die dx] - 1.6 * [$die dy]) / double($dbu)}]
+  set allowed_um [expr {$site / 2.0 / $dbu}]
+  result die_ratio [format "%.4f:1" [expr {double([$die dx]) / [$die dy]}]] \
+    [format "1.6:1 +/- %.3f um" $allowed_um] [expr {$error_um <= $allowed_um + 1e-6 ? "PASS" : "FAIL"}]
+  result die_um [format "%.3f x %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] \
+    "(report only)" REPORT
+}
+
+measure "core_ratio" {
+  set core [$block getCoreArea]
+  result core_ratio [format "%.4f:1" [expr {double([$core dx]) / [$core dy]}]] "(report only)" REPORT
+  result core_um [format "%.3f x %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]] \
+    "(report only)" REPORT
+}
+
+# ====================================================================
 # Threshold voltage mix
 # ====================================================================
 

@@ -85,3 +85,10 @@ max = 4700
 [[goal]]
 figure = "bench_cost_latency_cycles"
 max = 22
+
+# Outline fixed at RTL freeze: 56% utilization of the frozen netlist's
+# cells and memories, 1.6:1, with the core margins and the row grid
+
+[[goal]]
+figure = "die_area_um2"
+max = 20500

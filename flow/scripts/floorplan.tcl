@@ -48,15 +48,24 @@ set site_width   0.054
 # pitch (0.048 um), so memory pins on both edges land on track.
 set margin       2.160
 
+# The die, which chip integration places, is the 1.6:1 rectangle.  Its
+# height is solved from the core area and margins, the core height is
+# rounded up to whole rows, and the core width to whole sites so that
+# the die comes within half a site of 1.6:1.
 set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-set core_width   [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height  [expr {round($core_width / $aspect / $row_height) * $row_height}]
-set die_width    [expr {$core_width + 2 * $margin}]
-set die_height   [expr {$core_height + 2 * $margin}]
+set sum_margin   [expr {2 * $margin}]
+set quadratic_b  [expr {-$sum_margin * ($aspect + 1)}]
+set quadratic_c  [expr {$sum_margin * $sum_margin - $core_area}]
+set die_estimate [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4 * $aspect * $quadratic_c)) / (2 * $aspect)}]
+set core_height  [expr {ceil(($die_estimate - $sum_margin) / $row_height - 1e-9) * $row_height}]
+set die_height   [expr {$core_height + $sum_margin}]
+set core_width   [expr {round(($aspect * $die_height - $sum_margin) / $site_width) * $site_width}]
+set die_width    [expr {$core_width + $sum_margin}]
 
 puts [format "Floorplan: %d flops, cells %.1f um2, memories %.1f um2" $flop_count $cell_area $macro_area]
-puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height \
+puts [format "Floorplan: core %.3f x %.3f um (%.4f:1), die %.3f x %.3f um (%.4f:1, %.1f um2), utilization %.1f%%" \
+  $core_width $core_height [expr {$core_width / $core_height}] \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \

@@ -100,22 +100,46 @@ flow: stitch image
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan \
-	       $(FLOW_BUILD)/place $(FLOW_BUILD)/clone $(FLOW_BUILD)/stitch $(FLOW_BUILD)/image
+	       $(CI_BUILD) $(FLOW_BUILD)/place $(FLOW_BUILD)/clone $(FLOW_BUILD)/stitch $(FLOW_BUILD)/image
 
 # --------------------------------------------------------------------
-# CI: flow through placement and stitching, then its checks
+# CI: flow through global placement, then its checks
 # --------------------------------------------------------------------
 
-ci-flow: export FME_CI := 1
-ci-flow: stitch
-	$(OPENROAD_RUN) flow/scripts/check_place.tcl > $(FLOW_BUILD)/place/check_func.log 2>&1 \
-	  || { grep -E '^(PASS|FAIL)|check_place' $(FLOW_BUILD)/place/check_func.log; exit 1; }
-	grep -E '^(PASS|FAIL)|check_place' $(FLOW_BUILD)/place/check_func.log
-	FME_MODE=shift $(OPENROAD_RUN) flow/scripts/check_place.tcl > $(FLOW_BUILD)/place/check_shift.log 2>&1 \
-	  || { grep -E '^(PASS|FAIL)|check_place' $(FLOW_BUILD)/place/check_shift.log; exit 1; }
-	grep -E '^(PASS|FAIL)|check_place' $(FLOW_BUILD)/place/check_shift.log
-	signoff run signoff/fme.toml --early $(FLOW_BUILD)/stitch/fme_stitch.odb --out build/signoff-early
-	openroad -exit -no_init scripts/check_floorplan.tcl
+# CI places without timing and stitches without cloning, in a folder of
+# its own, so that no CI database feeds the later stages.  The four
+# checks run side by side.
+CI_BUILD  := $(FLOW_BUILD)/ci
+CI_PLACE  := $(CI_BUILD)/fme_place.odb
+CI_STITCH := $(CI_BUILD)/fme_stitch.odb
+
+.PHONY: ci-check-func ci-check-shift ci-early ci-check-floorplan
+
+$(CI_PLACE): $(call stamps,$(FLOW_BUILD)/scan/fme_scan.odb flow/scripts/place.tcl $(FLOW_COMMON))
+	mkdir -p $(@D)
+	FME_CI=1 $(OPENROAD_RUN) flow/scripts/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+
+$(CI_STITCH): $(call stamps,$(CI_PLACE) flow/scripts/stitch.tcl $(FLOW_COMMON))
+	STITCH_INPUT=$(CI_PLACE) STITCH_FOLDER=$(CI_BUILD) \
+	  $(OPENROAD_RUN) flow/scripts/stitch.tcl > $(@D)/stitch.log 2>&1 || { tail -20 $(@D)/stitch.log; exit 1; }
+
+ci-check-func: $(CI_PLACE)
+	FME_PLACED_DB=$(CI_PLACE) $(OPENROAD_RUN) flow/scripts/check_place.tcl > $(CI_BUILD)/check_func.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|check_place' $(CI_BUILD)/check_func.log; exit 1; }
+	grep -E '^(PASS|FAIL)|check_place' $(CI_BUILD)/check_func.log
+
+ci-check-shift: $(CI_PLACE)
+	FME_MODE=shift FME_PLACED_DB=$(CI_PLACE) $(OPENROAD_RUN) flow/scripts/check_place.tcl > $(CI_BUILD)/check_shift.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|check_place' $(CI_BUILD)/check_shift.log; exit 1; }
+	grep -E '^(PASS|FAIL)|check_place' $(CI_BUILD)/check_shift.log
+
+ci-early: $(CI_STITCH)
+	signoff run signoff/fme.toml --early $(CI_STITCH) --out build/signoff-early
+
+ci-check-floorplan: $(CI_STITCH)
+	FME_PLACED_DB=$(CI_STITCH) openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci-flow: ci-check-func ci-check-shift ci-early ci-check-floorplan
 
 early:
 	signoff run signoff/fme.toml --early $(FLOW_BUILD)/stitch/fme_stitch.odb --out build/signoff-early

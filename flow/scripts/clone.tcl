@@ -188,12 +188,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
-# CI checks constraints and the floorplan here, not slack
-if {!([info exists ::env(FME_CI)] && $::env(FME_CI))} {
-  repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20 \
-    -skip_gate_cloning -skip_last_gasp -max_utilization 75
-  detailed_placement
-}
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 20 \
+  -skip_gate_cloning -skip_last_gasp -max_utilization 75
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

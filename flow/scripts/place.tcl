@@ -41,9 +41,11 @@ foreach {cell port} {TIELOx1 L TIEHIx1 H} {
 # Global placement
 # ====================================================================
 
-# CI places without timing and skips timing repair, to stay within its
-# time.  Its database serves the constraint and floorplan checks only.
-set quick [expr {[info exists ::env(FME_CI)] && $::env(FME_CI)}]
+# CI places without timing, to stay within its time, and writes to a
+# folder of its own.  Its database serves the constraint, floorplan and
+# scan checks only, and never feeds the later stages.
+set quick  [expr {[info exists ::env(FME_CI)] && $::env(FME_CI)}]
+set folder [expr {$quick ? "$build/ci" : "$build/place"}]
 
 if {$quick} {
   global_placement -density 0.70
@@ -60,7 +62,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
-set reports $build/place/reports
+set reports $folder/reports
 file mkdir $reports
 
 estimate_parasitics -placement
@@ -75,7 +77,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 global_connect
-write_db $build/place/fme_place.odb
+write_db $folder/fme_place.odb
 
 # ====================================================================
 # Reports

@@ -4,7 +4,9 @@
 
 source flow/scripts/setup.tcl
 
-open_stage $build/clone/fme_clone.odb
+set input  [expr {[info exists ::env(STITCH_INPUT)]  ? $::env(STITCH_INPUT)  : "$build/clone/fme_clone.odb"}]
+set folder [expr {[info exists ::env(STITCH_FOLDER)] ? $::env(STITCH_FOLDER) : "$build/stitch"}]
+open_stage $input
 
 set db        [ord::get_db]
 set block     [ord::get_db_block]
@@ -232,8 +234,8 @@ proc flop_output {inst} {
 }
 
 set lockup_cell [$db findMaster $lockup_master]
-file mkdir $build/stitch
-set report [open $build/stitch/chains.rpt w]
+file mkdir $folder
+set report [open $folder/chains.rpt w]
 puts $report [format "%-6s %-7s %-9s %-8s %s" chain flops crossings lockup "first / last"]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -333,4 +335,4 @@ detailed_placement
 check_placement -verbose
 
 close $report
-write_db $build/stitch/fme_stitch.odb
+write_db $folder/fme_stitch.odb

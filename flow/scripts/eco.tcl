@@ -96,8 +96,13 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The router keeps every wire that exists, so each net whose pins were
-# added, resized or moved loses its wires and is routed again.
+# The router keeps every wire that exists, so a net whose pins were
+# added, resized or moved must reach it without wires.  repair_timing
+# already leaves every net it edits so: on run 007's routed database 96
+# nets lost their wires inside it, and none of the 184 touched nets had
+# a wire left here, while odb's connect, disconnect and swapMaster and
+# replace_cell each kept a net's wire.  A wire found here would be
+# stale, so it stops the stage.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -108,15 +113,14 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-set rerouted 0
+set stale {}
 dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
+  if {[$net getWire] ne "NULL"} { lappend stale $name }
 }
-puts "ECO $mode: [llength [dict keys $touched]] nets touched, $rerouted routed nets cleared"
+puts "ECO $mode: [dict size $touched] nets touched, [llength $stale] of them still routed"
+if {[llength $stale]} {
+  error "eco $mode: touched nets keep their old wires: [lrange $stale 0 9]"
+}
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 

@@ -29,7 +29,7 @@ ECO_SHIFT_INPUT ?= $(ECO_FUNC)
 
 BACKEND_COMMON := flow/scripts/setup.tcl constraints/fme_func.sdc
 
-.PHONY: cts grt route eco finish views picture backend xcheck scan-sim measure stage-slack clone-chains backend-checks backend-clean
+.PHONY: cts grt route eco finish views picture backend xcheck scan-sim measure stage-slack clone-chains check-views backend-checks backend-clean
 
 # --------------------------------------------------------------------
 # Clock tree, route, ECO, finish
@@ -128,7 +128,12 @@ clone-chains:
 	FME_STITCH_DB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/clone_chains.tcl 2>&1 \
 	  | tee $(FLOW_BUILD)/checks/clone_chains.log; exit $${PIPESTATUS[0]}
 
-backend-checks: xcheck scan-sim measure stage-slack clone-chains
+check-views:
+	mkdir -p $(FLOW_BUILD)/checks
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --def $(FLOW_BUILD)/final/fme_final.def 2>&1 \
+	  | tee $(FLOW_BUILD)/checks/check_views.log; exit $${PIPESTATUS[0]}
+
+backend-checks: xcheck scan-sim measure stage-slack clone-chains check-views
 
 backend-clean:
 	rm -rf $(FLOW_BUILD)/cts $(FLOW_BUILD)/grt $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final \

@@ -49,7 +49,40 @@ if {$view in {ss tt ff}} {
   # The source latency of the ports is the integrator's, not the
   # macro's.
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name fme_$view -cell_name fme $views/fme_$view.lib
+  set liberty $views/fme_$view.lib
+  write_timing_model -library_name fme_$view -cell_name fme $liberty
+
+  # write_timing_model declares the supply ports as signal inputs, which
+  # a top level then sees as unconnected inputs, and ends the area
+  # attribute without a semicolon.  Both are repaired in the file, with
+  # the supply types taken from the database.
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+
+  if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+    error "views: no nom_voltage in $liberty"
+  }
+  set voltage_maps ""
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set name [$bterm getName]
+    set level    [expr {$type eq "POWER" ? $voltage : 0.0}]
+    set pg_type  [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    append voltage_maps "  voltage_map ($name, $level);\n"
+    set group "pin\\(\"$name\"\\) \\{\[^{}\]*\\}"
+    set pg_pin "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $pg_type;\n    \}"
+    if {[regsub $group $text $pg_pin text] != 1} {
+      error "views: supply port $name is not one plain pin group in $liberty"
+    }
+  }
+  regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_maps" text
+  regsub -line {^(\s*area\s*:\s*[0-9.]+)\s*$} $text {\1;} text
+
+  set channel [open $liberty w]
+  puts -nonewline $channel $text
+  close $channel
   exit
 }
 

@@ -120,12 +120,14 @@ measure:
 
 stage-slack:
 	mkdir -p $(FLOW_BUILD)/checks
-	FME_STAGE_DB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/stage_slack.tcl 2>&1 \
+	FME_STAGE_DB=$(FINAL_ODB) FME_STAGE_SPEF=$(FINAL_SPEF) FME_STAGE_TABLE=$(FLOW_BUILD)/checks/stage_slack.rst \
+	  openroad -exit -no_init -threads 2 scripts/stage_slack.tcl 2>&1 \
 	  | tee $(FLOW_BUILD)/checks/stage_slack.log; exit $${PIPESTATUS[0]}
 
 clone-chains:
 	mkdir -p $(FLOW_BUILD)/checks
-	FME_STITCH_DB=$(FINAL_ODB) openroad -exit -no_init -threads 1 scripts/clone_chains.tcl 2>&1 \
+	FME_CLONE_DB=$(FINAL_ODB) FME_CLONE_LIST=$(FLOW_BUILD)/checks/clone_list.rst \
+	  openroad -exit -no_init -threads 1 scripts/clone_chains.tcl 2>&1 \
 	  | tee $(FLOW_BUILD)/checks/clone_chains.log; exit $${PIPESTATUS[0]}
 
 check-views:

@@ -136,14 +136,14 @@ it, two samples a cycle, so a row takes eight issue cycles.
 
 The table below gives the issue cycles ``P`` of each kind of pass.
 
-============================  ============================  ======
-Pass                          Rows                          P
-============================  ============================  ======
-Window, vertical phase > 0    23, from ``iy - 3``            184
-Window, vertical phase 0      16, from ``iy`` (``iy + 1`` for dy = 8)  128
-H-row, vertical phase > 0     7 at 4 cycles, then 16 at 8    156
-H-row, vertical phase 0       16 at 8                        128
-============================  ============================  ======
+============================  ========================================  ======
+Pass                          Rows                                      P
+============================  ========================================  ======
+Window, vertical phase > 0    23, from ``iy - 3``                       184
+Window, vertical phase 0      16, from ``iy`` (``iy + 1`` for dy = 8)   128
+H-row, vertical phase > 0     7 at 4 cycles, then 16 at 8               156
+H-row, vertical phase 0       16 at 8                                   128
+============================  ========================================  ======
 
 3.2 H-row reuse
 ---------------
@@ -381,30 +381,104 @@ take ``scan_en`` as their test enable.
 7.1 Floorplan
 -------------
 
-The estimate at planning was 10,000 scan flops and 40,000 other cells,
-about 7,300 um2 of cells and 1,970 um2 of memories. At the starting
-utilization of 56%, the core is then about 16,500 um2, or 162 x 101 um at
-1.6:1. The outline is fixed at RTL freeze from the synthesized netlist.
+The outline is fixed for the netlist synthesized from the frozen RTL.
+The die, which the chip places, is a 1.6:1 rectangle. The core sits
+2.160 um inside each die edge, a margin of eight rows and of 45 M4
+tracks (0.048 um), so the memory pins on both core edges land on track.
+
+The core area is the area of the cells and memories at a starting
+utilization of 56%. Every flop is counted at the area of the scan flop
+(SDFHx1_ASAP7_75t_L) that replaces it after the outline is fixed. The
+die height ``h`` then solves ``(1.6 h - 4.320)(h - 4.320) = A``, where
+``A`` is the core area and 4.320 um the two margins. The core height is
+rounded up to whole rows of 0.270 um. The core width is 1.6 times the
+resulting die height, less the margins, rounded to whole sites of
+0.054 um. The table below gives the figures that
+``flow/scripts/floorplan.tcl`` derives for the frozen netlist.
+
+=======================  ==============  ==========================================
+Quantity                 Value           Derivation
+=======================  ==============  ==========================================
+Cells                    8,780.1 um2     8,082 flops at the scan flop's area, and
+                                         the other cells
+Memories                 1,966.3 um2     7 x 8.360 x 33.600 um
+Core area ``A``          19,190.0 um2    (8,780.1 + 1,966.3) / 0.56
+Die height, solved       113.029 um      From the equation above
+Core height              108.810 um      403 rows, rounded up from 108.709 um
+Die height               113.130 um      108.810 + 2 x 2.160
+Core width               176.688 um      3,272 sites, 1.6 x 113.130 - 2 x 2.160
+Die width                181.008 um      176.688 + 2 x 2.160
+=======================  ==============  ==========================================
+
+The outline is therefore as follows.
+
+=====  =====================  ==========  ============
+Area   Width x height (um)    Ratio       Area (um2)
+=====  =====================  ==========  ============
+Die    181.008 x 113.130      1.6000:1    20,477.4
+Core   176.688 x 108.810      1.6238:1    19,225.4
+=====  =====================  ==========  ============
+
+Because the rows are rounded up, the starting utilization is 55.9%.
 
 Data flow from west to east. Streams and the descriptor enter on the
 west edge, the result leaves on the east edge, and APB, clocks and resets
 are on the north edge. Scan pins are on the south edge.
 
-============  ===========  ============================================
-Region        x (um)       Content
-============  ===========  ============================================
-West band     0..16        Port registers, descriptor queue, loader
-Window        16..58       W0, W1 (pins east), W2, W3 (pins west), with a 25 um channel between pin edges
-Filter        58..86       Horizontal filter
-H-row         86..95       H0 south, H1 north, pins east
-Vertical      95..125      Row history and vertical filter
-Cost          125..162     S south, residual, Hadamard, rate, comparator, result
-============  ===========  ============================================
+The regions below were planned for an estimate of 10,000 scan flops and
+40,000 other cells, about 7,300 um2 of cells and 1,970 um2 of memories,
+which at 56% gave a core of about 162 x 101 um. Their x bounds, counted
+from the core's west edge for that 162 um core, are scaled by
+176.688 / 162 = 1.0907 and rounded to whole sites. The table gives the
+plan bounds and the built bounds, the latter in die coordinates.
 
-The step controller sits on the north side between the vertical filter
-and the cost stage, and the APB slave and rate tables near the north
-edge. The window read address has its own register stage over its path
-of about 70 um.
+============  ==========  =================  ==========================================
+Region        Plan x      Built x (um)       Content
+              (um)
+============  ==========  =================  ==========================================
+West band     0..16       2.160..19.602      Port registers, descriptor queue, loader
+Window        16..58      19.602..65.394     W0, W1 (pins east), W2, W3 (pins west),
+                                             with a 29.062 um channel between pin edges
+Filter        58..86      65.394..95.958     Horizontal filter
+H-row         86..95      95.958..105.786    H0 south, H1 north, pins east
+Vertical      95..125     105.786..138.510   Row history and vertical filter
+Cost          125..162    138.510..178.848   S south, residual, Hadamard, rate,
+                                             comparator, result
+============  ==========  =================  ==========================================
+
+Only the memories are placed from these bounds. The logic has no region
+constraint and is placed by the timing-driven placer. The plan puts the
+step controller on the north side between the vertical filter and the
+cost stage, and the APB slave and rate tables near the north edge. The
+window read address has its own register stage over its path of about
+70 um.
+
+The memories are placed as the table below gives, from the floorplan
+log. South memories sit on the core's south edge. North memories sit
+against the north edge, with their lower edge rounded down to the M4
+pitch. Orientation R0 puts the memory pins on the west side, and MY on
+the east side.
+
+======  ======================  =====  ========  ========  ===========  =====
+Memory  Instance                Row    x (um)    y (um)    Orientation  Pins
+======  ======================  =====  ========  ========  ===========  =====
+W0      ``u_mem_w0.u_regfile``  South  19.602    2.160     MY           East
+W1      ``u_mem_w1.u_regfile``  North  19.602    77.328    MY           East
+W2      ``u_mem_w2.u_regfile``  South  57.024    2.160     R0           West
+W3      ``u_mem_w3.u_regfile``  North  57.024    77.328    R0           West
+H0      ``u_mem_h0.u_regfile``  South  95.958    2.160     MY           East
+H1      ``u_mem_h1.u_regfile``  North  95.958    77.328    MY           East
+S       ``u_mem_s.u_regfile``   South  138.510   2.160     MY           East
+======  ======================  =====  ========  ========  ===========  =====
+
+The north row thus holds W1, W3 and H1, and the south row W0, W2, H0 and
+S. Coordinates are the lower-left corner of each memory in the die. W0,
+W1, H0, H1 and S have their west edge on the scaled plan bound, and W2
+and W3 their east edge, rounded down to whole sites. Every memory has a
+placement keep-out of 2 um on every side, its pin side included, for the
+input buffers that hold repair adds there. The window channel has no
+placement blockage, because the detailed placer takes a partial blockage
+as a hard one and empties the channel.
 
 7.2 Power
 ---------

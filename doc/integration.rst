@@ -1,0 +1,441 @@
+.. ====================================================================
+.. integration.rst  Brioude-FME hard macro integration datasheet
+.. ====================================================================
+
+======================================
+Brioude-FME hard macro integration
+======================================
+
+1 Macro
+=======
+
+``fme`` is one flat hard macro in ASAP7, placed 32 times on the
+transcoder die, four in each of the eight encoder cores. It runs on two
+clocks, ``clk`` at 889 ps and ``pclk`` at 10 ns, asynchronous to each
+other. Signal pins sit on the die edges on M4 and M5, and the supply pins
+are M9 straps over the whole macro. Ports, fields and registers are given
+in the Brioude-FME interface specification, and function, floorplan and
+clocking in the Brioude-FME design specification.
+
+The outline, pin and supply pin figures below were read from the
+floorplan database of the frozen outline, which
+``flow/scripts/floorplan.tcl`` writes for the netlist synthesized at RTL
+freeze. Pins and supply pins
+are not moved by any later stage. Timing, insertion delay, IR drop, scan
+chain and port cell figures were read from run 007, the last signed-off
+database, which was built on the earlier 179.550 x 113.940 um outline.
+Each of those figures is in a table whose introducing sentence names
+run 007, and they will be replaced from the run on the frozen outline.
+
+2 Outline and orientation
+=========================
+
+The die is the boundary that the chip places. Its size follows the
+derivation in the design specification, section 7.1, and the table
+below gives the result.
+
+=========  ===========  ============  ==========  ============
+Outline    Width (um)   Height (um)   Ratio       Area (um2)
+=========  ===========  ============  ==========  ============
+Die        181.008      113.130       1.6000:1    20,477.4
+Core       176.688      108.810       1.6238:1    19,225.4
+=========  ===========  ============  ==========  ============
+
+The core sits 2.160 um inside each die edge and holds 403 rows of 3,272
+sites (0.270 x 0.054 um). The band between core and die edge holds no
+cells, only the signal pins.
+
+The abstract is ``CLASS BLOCK`` with its origin and ``FOREIGN`` point at
+the lower-left corner of the die, and has no ``SYMMETRY`` statement.
+Every coordinate in this document is for orientation R0 (N), in which
+data flow from west to east. Placed in MY, the stream and descriptor
+ports face east and the result faces west.
+
+3 Pin map
+=========
+
+Every signal pin is a 0.024 x 0.084 um shape at the die edge, at a pitch
+of at least 0.096 um (two tracks). Pins on the west and east edges are
+on M4, and pins on the north and south edges on M5. The table below
+gives each port group with the span of its pin centers along the edge,
+measured from the lower-left corner of the die (y on the west and east
+edges, x on the north and south edges), and the region that the
+floorplan allows the group.
+
+=====================================  =====  =====  ====  ===================  ====================
+Ports                                  Edge   Layer  Pins  Span (um)            Region (um)
+=====================================  =====  =====  ====  ===================  ====================
+``s_src_*``                            West   M4     43    26.364 .. 30.396     4.34 .. 30.45
+``s_win_*``                            West   M4     67    53.628 .. 67.356     34.80 .. 67.45
+``desc_*``                             West   M4     130   69.660 .. 108.732    69.62 .. 108.79
+``res_*``                              East   M4     66    53.436 .. 59.676     23.92 .. 89.21
+``clk``, ``rst_n``                     North  M5     2     90.492 .. 90.588     81.67 .. 99.34
+``pclk``, ``presetn``, ``apb_*``       North  M5     83    111.708 .. 175.260   111.71 .. 175.31
+``scan_en``, ``test_mode``             South  M5     2     90.492 .. 90.588     86.97 .. 94.04
+``scan_in``, ``scan_out``              South  M5     32    4.380 .. 170.172     One stripe per chain
+=====================================  =====  =====  ====  ===================  ====================
+
+The pins of chain ``k`` (``scan_in[k]`` and ``scan_out[k]``) lie between
+x = 4.37 + 11.043 k and x = 10.99 + 11.043 k um. ``clk`` is at x = 90.588
+and ``pclk`` at x = 117.756. The 425 signal pins were counted in the
+floorplan database.
+
+4 Power
+=======
+
+4.1 Supply pins and grid
+------------------------
+
+The supply pins are the macro's own M9 straps, 1.6 um wide, running
+from y = 2.151 to y = 110.979 um. Straps of the two nets alternate at
+10.8 um, as the table below gives.
+
+=====  =====  ============================  ============
+Net    Count  Strap centers x (um)          Pitch (um)
+=====  =====  ============================  ============
+VSS    9      4.160 + 21.6 k, k = 0 .. 8    21.6
+VDD    8      7.360 + 21.6 k, k = 0 .. 7    21.6
+=====  =====  ============================  ============
+
+The chip grid must land on these straps. Inside the macro the grid is
+built as follows.
+
+=====  =============================  ===========  ===========  ==========
+Layer  Use                            Width (um)   Pitch (um)   Direction
+=====  =============================  ===========  ===========  ==========
+M1     Rails on the cell rows         0.018        0.54         Horizontal
+M2     Rails on the cell rows         0.018        0.54         Horizontal
+M5     Straps                         0.120        5.4          Vertical
+M5     Straps over each memory        0.120        2.16         Vertical
+M6     Straps                         0.288        5.4          Horizontal
+M7     Straps                         0.544        10.8         Vertical
+M8     Straps, supply only            1.6          21.6         Horizontal
+M9     Straps and pins, supply only   1.6          21.6         Vertical
+=====  =============================  ===========  ===========  ==========
+
+The straps over each memory cross its M4 rails.
+
+4.2 Static IR drop
+------------------
+
+The drop is measured inside the macro from its M9 pins, which the
+analysis holds at an ideal supply. The drop of the chip's own grid up to
+those pins adds to it. The limit is 3% of the supply on each rail.
+
+The table below gives the static drop of run 007. The sign-off figure
+is at the power of the bench workload at TT (0.7 V). The flow's own
+estimate uses the tool's default activity at SS (0.63 V) and is given
+for comparison, because it shows how far the drop moves with activity.
+
+===================================  ===========  ====================  ====================
+Analysis (run 007)                   Power        VDD                   VSS
+===================================  ===========  ====================  ====================
+Sign-off, workload at TT             51.3 mW      10.8 mV (1.54%)       13.7 mV (1.96%)
+Flow estimate, default activity, SS  179 mW       49.3 mV (7.83%)       47.2 mV (7.49%)
+Memories in the sign-off power       19.3 mW
+===================================  ===========  ====================  ====================
+
+Each memory counts as its Liberty power plus 2 mW.
+
+5 Clocks
+========
+
+``clk`` and ``pclk`` each drive a BUFx12_ASAP7_75t_L root buffer at the
+pin. The ``clk`` tree is built of BUFx12 cells on M4 to M7, and each of
+the 14 memory clock gates hangs on a register leaf beside its memory,
+so the memories are clocked one gate delay after the registers around
+them. ``pclk`` has a small tree of its own.
+
+Insertion delay is the arrival of the rising edge from the clock pin,
+midway between its early and late value under the functional SDC's
+derates. The table below was measured with OpenROAD on the final
+database of run 007 with the sign-off parasitics, from an ideal edge at
+the pin. The last column is the mean with the BUFx2_ASAP7_75t_R driver
+that the SDC puts on every input, which is the reference of the port
+budgets in section 6 and the figure the sign-off run reports.
+
+======  ===========  ==================  ==================  ===========  ==================  ==================
+Corner  ``clk``      ``clk`` registers   ``clk`` memory      ``pclk``     ``pclk`` registers  Mean with driver,
+        mean (ps)    min .. max (ps)     pins min .. max     mean (ps)    min .. max (ps)     clk / pclk (ps)
+                                         (ps)
+======  ===========  ==================  ==================  ===========  ==================  ==================
+SS      203.8        192.6 .. 227.1      251.7 .. 259.2      53.0         51.3 .. 54.5        243.6 / 70.1
+TT      155.6        146.1 .. 176.6      188.0 .. 193.7      40.2         38.6 .. 41.5        178.9 / 51.1
+FF      128.0        119.3 .. 148.5      151.4 .. 156.5      33.0         31.5 .. 34.3        142.6 / 40.3
+======  ===========  ==================  ==================  ===========  ==================  ==================
+
+The Liberty views carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin. The next table gives the
+rising-edge values of the run 007 views, with the input capacitance of
+the clock pins. These arcs come from the timing model's own analysis in
+the views step and do not equal the measured figures above.
+
+======  ====================  ====================  ===========  ============
+Corner  ``clk`` min .. max    ``pclk`` min .. max   ``clk`` pin  ``pclk`` pin
+        (ps)                  (ps)                  (fF)         (fF)
+======  ====================  ====================  ===========  ============
+SS      188.8 .. 265.8        50.0 .. 55.9          7.87         2.86
+TT      143.5 .. 198.4        37.7 .. 42.5          7.96         2.95
+FF      117.2 .. 160.2        30.8 .. 35.0          8.10         3.09
+======  ====================  ====================  ===========  ============
+
+For balancing, the chip tree must treat the ``clk`` pin as a sink whose
+registers see the edge one mean insertion delay later. The port budgets
+of section 6 count from that mean arrival, and every register on a port
+path lies within 44 ps of it at every corner. The two clocks need no
+balancing against each other in functional mode, because every crossing
+between them passes a synchronizer or carries data held stable across
+it, and is bounded with no hold check.
+
+6 Ports
+=======
+
+6.1 Budgets
+-----------
+
+Every signal port that the design uses has a buffer of its own at the
+pin, and no path runs from an input to an output. The budget of a port is the max input or
+output delay of the SDC, counted from the mean clock arrival at the
+macro's registers. An input budget is the time that the chip may take
+after that edge to bring data to the pin, and an output budget is the
+time that the chip needs between the pin and its next capture edge.
+Every min delay is 0. The table below gives the functional mode.
+
+=======================  ========  ==================  ===================
+Ports                    Clock     Input delay (ps)    Output delay (ps)
+=======================  ========  ==================  ===================
+``s_win_*``              ``clk``   355                 355
+``desc_*``               ``clk``   400                 400
+``s_src_*``              ``clk``   445                 445
+``res_*``                ``clk``   445                 445
+``apb_*``                ``pclk``  4,000               4,000
+``scan_in``              ``clk``   100
+``scan_out``             ``clk``                       False path
+=======================  ========  ==================  ===================
+
+The budgets assume a BUFx2_ASAP7_75t_R driving each input and 4 fF on
+each output, with a clock uncertainty of 25 ps for setup and 8 ps for
+hold. The reset pins are asynchronous and are bounded only by 889 ps
+from pin to register, with no hold check. ``scan_en`` and ``test_mode``
+are held at 0 by case analysis. In the shift mode every port has a
+budget of 2,000 ps against the clock of its domain.
+
+6.2 Behind each port
+--------------------
+
+The table below gives the cell at each port and the first or last
+register, as traced through the final netlist of run 007. Register names
+are those of the netlist.
+
+===================================  =====================  =====================================================
+Ports                                Cell at the pin        First or last register
+===================================  =====================  =====================================================
+``s_win_tdata[59:0]``                BUFx2_ASAP7_75t_R      ``u_loader.u_win_skid.entry_q``, both entries
+``s_win_tvalid``, ``s_win_tlast``    BUFx2_ASAP7_75t_R      ``u_loader.u_win_skid`` count and entries, packet
+                                                            counters
+``s_win_tready``                     BUFx2_ASAP7_75t_R      ``u_loader.u_win_skid.in_ready``
+``s_src_tdata``                      BUFx2_ASAP7_75t_R      ``u_loader.u_src_skid.entry_q``, both entries
+``s_src_tvalid``, ``s_src_tlast``    BUFx2_ASAP7_75t_R      ``u_loader.u_src_skid`` count and entries, packet
+                                                            counters
+``s_src_tready``                     BUFx2_ASAP7_75t_R      ``u_loader.u_src_skid.in_ready``
+``desc_data[124:0]``                 BUFx2_ASAP7_75t_R      ``u_step.u_queue.entry_q``, both entries
+``desc_valid``                       BUFx2_ASAP7_75t_R      ``u_step.u_queue`` count and entries
+``desc_ready``                       BUFx2_ASAP7_75t_R      ``u_step.u_queue.in_ready``
+``res_data``, ``res_valid``          BUFx2_ASAP7_75t_R      ``u_step.res_data``, ``u_step.res_valid``
+``res_ready``                        BUFx2_ASAP7_75t_SL     Result register, ``u_step.state_q`` and the
+                                                            loader's buffer release (81 registers)
+``apb_psel``, ``apb_paddr``          BUFx2_ASAP7_75t_R      ``u_apb.request_q``, ``u_apb.hold_word_q`` and the
+                                                            PRDATA, PREADY and PSLVERR registers
+``apb_pwdata[15:0]``                 BUFx2_ASAP7_75t_R      ``u_apb.hold_data_q``
+``apb_pwrite``                       BUFx2_ASAP7_75t_R      ``u_apb.hold_write_q``
+``apb_prdata[15:0]``                 BUFx2_ASAP7_75t_R      ``u_apb.apb_prdata``
+``apb_prdata[31:16]``                BUFx2_ASAP7_75t_L      None, driven low by a tie cell
+``apb_pready``                       BUFx2_ASAP7_75t_R      ``u_apb.apb_pready``
+``apb_pslverr``                      BUFx2_ASAP7_75t_R      ``u_apb.apb_pslverr``
+``rst_n``                            BUFx2_ASAP7_75t_R      ``u_core_reset.meta_q``, first synchronizer flop
+``presetn``                          BUFx2_ASAP7_75t_R      ``u_apb_reset.meta_q``, first synchronizer flop
+``clk``, ``pclk``                    BUFx12_ASAP7_75t_L     Root of the clock tree
+``scan_en``                          BUFx8_ASAP7_75t_R      Scan enable of every scan flop and clock gate
+``test_mode``                        BUFx2_ASAP7_75t_SL     Reset bypass of both synchronizers
+``scan_in``, ``scan_out``            BUFx2_ASAP7_75t_R      First and last flop of each chain
+===================================  =====================  =====================================================
+
+Inputs that the design ignores have no cell and no load in the macro:
+``apb_penable``, ``apb_pwdata[31:16]``, ``desc_data[127:125]`` and
+``s_win_tdata[63:60]``.
+
+6.3 Timing at sign-off
+----------------------
+
+The table below gives the worst slack of run 007 in each mode and
+corner, in ps.
+
+=====  ========  ========  ========  ========  ========  ========
+Mode   SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
+=====  ========  ========  ========  ========  ========  ========
+func   +5.4      +24.1     +134.9    +14.4     +184.8    +9.2
+shift  +625.2    +24.1     +714.3    +14.4     +762.8    +9.2
+=====  ========  ========  ========  ========  ========  ========
+
+7 Resets
+========
+
+Each domain has its own reset pin and synchronizer, which synchronizes
+both the assertion and the release. No flop has an asynchronous reset,
+so the clock of the domain must run while its reset is held. The table
+below gives the requirements.
+
+=======  =============  ==========  ================  ========================================
+Domain   Pin            Clock       Held low          Outputs low while in reset
+=======  =============  ==========  ================  ========================================
+Core     ``rst_n``      ``clk``     3 cycles or more  ``s_win_tready``, ``s_src_tready``,
+                                                      ``desc_ready``, ``res_valid``
+APB      ``presetn``    ``pclk``    3 cycles or more  ``apb_pready``
+=======  =============  ==========  ================  ========================================
+
+The ready and valid outputs fall one cycle before the logic behind them
+is reset, and both are released together. The testbench checks that the
+core outputs are low from the fourth ``clk`` edge of the reset to the
+third edge after its release, and that PREADY is low from the fourth
+``pclk`` edge of the reset.
+
+At power-up the sequence is as follows.
+
+1. Start ``clk`` and ``pclk``, and hold ``scan_en`` and ``test_mode``
+   low.
+2. Hold ``rst_n`` and ``presetn`` low for the time in the table above,
+   then release them.
+3. Write RATE_ROW, RATE_COL and LAMBDA_DEFAULT over APB. They have no
+   reset value and must be written before the first descriptor. An APB
+   access during a core reset gets PSLVERR and writes nothing.
+4. Start the window, source and descriptor streams at a common block
+   boundary.
+
+A core reset alone keeps the tables, and the producers must then restart
+at a common block boundary. An APB reset alone abandons the access in
+progress and does not disturb the search. The interface specification,
+section 7, gives both cases in full.
+
+8 Scan
+======
+
+Scan runs over 16 chains in the shift mode. The tester drives ``clk``
+and ``pclk`` from one source at 10 ns (100 MHz), holds ``test_mode``
+high for the whole test and ``scan_en`` high while it shifts. With
+``test_mode`` high the reset pins drive both domain resets directly, and
+the reset synchronizers are kept off the chains. Every clock gate takes
+``scan_en`` as its test enable, so every gate is open while the chains
+shift. In functional operation ``scan_en`` and ``test_mode``
+must be held low, and ``scan_out`` carries no data.
+
+Chains are stitched by location after placement, so their membership,
+lengths and lockup latches are rebuilt by every run. The chain count and
+pins are fixed. The table below gives the chains of run 007.
+
+==========================  ===============================================
+Item (run 007)              Value
+==========================  ===============================================
+Chain length                513 to 515 flops
+Scan flops on chains        8,218 of 8,218
+Lockup latches              3, on chains 8, 9 and 10 (DLLx1_ASAP7_75t_R)
+==========================  ===============================================
+
+A lockup latch sits where a chain passes from ``clk`` flops to ``pclk``
+flops. It is open while the launching clock is low, so the ``pclk`` flop
+samples data launched half a period earlier. The shift-mode slack is in
+section 6.3.
+
+9 Keep-outs and routing blockages
+=================================
+
+The abstract is written with every used layer bloated to the full
+outline, so it obstructs M1 to M9 and the threshold-voltage implant
+layers over the whole die area. The chip router can therefore place no
+wire over the macro. Signals reach the pins at the die edge, and the chip
+grid connects to the M9 straps of section 4.1.
+
+Inside the macro the layers are used as follows.
+
+=====  ================================================================
+Layer  Use
+=====  ================================================================
+M1     Supply rails and cell pins
+M2     Supply rails and signals
+M3     Signals
+M4     Signals and clock, west and east pins, memory pins and rails
+M5     Signals and clock, north and south pins, supply straps
+M6     Signals and clock, supply straps
+M7     Signals and clock, supply straps
+M8     Supply straps only
+M9     Supply straps only, which are the supply pins
+=====  ================================================================
+
+Signal routing is held to M2 to M7 and clock routing to M4 to M7.
+
+10 Hand-off views
+=================
+
+``make views`` builds the views into ``build/fme/views/``, and
+``make signoff`` builds them on its way to the sign-off run. The rules
+are in ``backend.mk``. Each view is written by ``flow/scripts/views.tcl``
+in an OpenROAD process of its own, selected by ``VIEW``, so that no
+corner's figures leak into another's model. A view is rebuilt when the
+content of the final database, GDS or SPEF, of ``views.tcl``,
+``setup.tcl`` or the functional SDC changes. The table below lists the
+views.
+
+======================================  ===========  ==================================================
+File                                    ``VIEW``     Content
+======================================  ===========  ==================================================
+``fme.lef``                             abstract     Abstract with pins and full-outline obstructions
+``fme.v``                               abstract     Netlist without tap and filler cells
+``fme.gds``                             abstract     Copy of the final GDS
+``fme_ss.lib`` and so on                ss, tt, ff   Timing model of the corner
+``fme_ss.spef`` and so on               ss, tt, ff   Parasitics extracted for the corner
+``fme_func.sdc``                        func         Functional constraints, budgets tied to a register pin
+``fme_shift.sdc``                       shift        Shift constraints, budgets tied to a register pin
+======================================  ===========  ==================================================
+
+The Liberty models are written from the functional SDC without its
+``set_driving_cell`` line, because the timing model would otherwise count
+the clock port's driver into every arc. The source latency of both
+clocks is set to 0, since it belongs to the chip. The models therefore
+cover the functional mode. The shift mode is given by ``fme_shift.sdc``
+and was signed off inside the macro. Each SDC view also writes a
+timing report of its mode on the final wiring.
+
+The timing model declares VDD and VSS as signal inputs, so ``views.tcl``
+rewrites them in each Liberty file as ``pg_pin`` groups with a
+``voltage_map`` at the corner's nominal voltage. The views of run 007
+were written before this repair and still carry VDD and VSS as signal
+inputs, so the Liberty views must be taken from the run on the frozen
+outline.
+
+``make check-views``, part of ``make backend-checks``, reads the views
+as the chip reads them. It compares the LEF size with the die of the
+final DEF, the edge and layer of every pin with the port table of the
+interface specification, the supply pins with M9, the Liberty and
+netlist pins with the LEF, and every Liberty setup and clock-to-output
+arc with its port budget.
+
+11 Figures that rest on the memory model
+========================================
+
+The seven register files (``fakeregfile_128x64``) have only a typical
+Liberty model, which every corner reads. The SDC derates their cell
+delays by 10% both ways (0.90 early, 1.10 late). The following figures
+therefore are estimates:
+
+* setup and hold slack of paths into and out of the memories at SS and
+  FF, and so the SS and FF slack of section 6.3 wherever a memory path
+  is the worst,
+* the arrival at the memory clock pins in section 5, which depends on
+  the 25 fF clock pin load of the typical model,
+* the power and the IR drop of section 4.2, since each memory counts as
+  its Liberty power plus 2 mW.
+
+The port budgets and the setup, hold and clock-to-output arcs of the
+Liberty views do not depend on the model, because no port path reaches a
+memory without a register between.
+The worst paths of run 007 (setup at SS into ``u_apb.core_rdata_q[6]``,
+hold at FF from ``apb_pwdata[13]``) are not memory paths.

@@ -41,6 +41,14 @@ Unmapped APB address                     PSLVERR after at most one wait cycle
 Leftover blocks                          Every accepted block produces a result
 =======================================  ==================================================
 
+Memory reads are not counted. The testbench sees only the ports, and
+the sign-off design check rejects a bench that refers to a signal inside
+``dut`` or binds a module into it, so the read enables of the seven
+memories cannot be observed from ``fme_tb``. The design specification
+gives the window and H-row reads of each pass (sections 3.1, 3.2, 4.2
+and 4.3) but gives no count for the source memory and no rule for reads
+outside the passes of a block.
+
 A run passes when its last line is ``BENCH PASS``. A watchdog ends a run
 that stalls, and a gap of 60,000 cycles without a result while blocks are
 waiting is an error. Block content comes from the testbench's own
@@ -136,17 +144,20 @@ each of them, against the limit of 22, and the mean block period is
 4 Coverage and mutants
 ======================
 
-The figures below were given by one sign-off run of the lock, design,
-bench, coverage and mutants checks, on the RTL and testbench as they are
-now and with the default mutant seed. All five checks passed, and the
-eleven runs took 4.2 s of RTL simulation together.
+The figures below come from three sign-off runs on the RTL and testbench
+as they are now, with the default mutant seed. Each run passed.
 
 .. code-block:: sh
 
-   signoff run signoff/fme.toml --only lock,design,bench,mutants,coverage
+   signoff run signoff/fme.toml --only lock,design,bench
+   signoff run signoff/fme.toml --only coverage
+   signoff run signoff/fme.toml --only mutants
 
-The same checks run in CI on every landing since RTL freeze. The full
-sign-off runs of runs 006 and 007 gave the same figures on the frozen RTL.
+The eleven runs of the bench took 2.9 s of RTL simulation together. The
+same checks run in CI on every landing since RTL freeze, and the full
+sign-off runs of runs 006 and 007 gave the same figures on the frozen
+RTL. The table below gives the coverage and mutant figures against their
+bars.
 
 ==========================  ===========================  ==========
 Figure                      Value                        Bar
@@ -157,64 +168,102 @@ Mutants caught, all         96.67 % (29 of 30)           85 %
 Mutants caught, control     80.00 % (16 of 20)           70 %
 ==========================  ===========================  ==========
 
-One further control mutant was proved equivalent by sign-off and
-replaced. The two lines not reached are the default arm of the step
-controller's state case, which no state code reaches. The branches not
-reached are the test-mode arms of the reset synchronizer, the scan arm
-of the memory wrapper's assertion, that default arm, and a malformed
-result waiting behind a result not yet taken.
+Control mutant 93 (``count_q != 2'd0`` stuck at 1 in the window skid
+buffer) was proved equivalent by sign-off and replaced. The two lines not
+reached are the default arm of the step controller's state case, which no
+state code reaches. The branches not reached are the test-mode arms of
+the reset synchronizer, the scan arm of the memory wrapper's assertion,
+that default arm, and a malformed result waiting behind a result not yet
+taken.
 
 5 Surviving mutants
 ===================
 
-Before the per-offset lookup blocks were added, the draw left the six
-survivors below. Mutants 105 and 109 were numbered 104 and 108 before
-the last step controller change. The draw of section 4 leaves 27, 90,
-94, 105 and 109, all five argued below to be unobservable at the ports.
-Each mutant was also
-applied by hand to a scratch copy of the RTL and run through all eleven
-runs with assertions off, as in the sign-off mutant runs, with the
-outcome given in the table.
+5.1 Status
+----------
 
-======  ==============================================  ========================
-Number  Change                                          Verdict
-======  ==============================================  ========================
-27      ``u_hfilter.valid_s05_q`` stuck at 1            Not observable (5.1)
-29      Bit 2 of a per-offset table value stuck at 1    Caught by ``tables``
-        as written (``u_step.table_value_q``)
-90      ``hout_first`` inverted in the load of          Not observable (5.2)
-        ``u_vfilter.rate_s06_q``
-94      ``valid_s04_q`` stuck at 1 in the load of       Not observable (5.3)
-        ``u_hfilter.rate_s05_q``
-105     ``best_rank_q != 3'd0`` stuck at 1 in the       Not observable (5.4)
-        load of ``u_step.center_dx_q``
-109     Reset value of ``u_hfilter.index_q`` bit 2      Not observable (5.5)
-        inverted
-======  ==============================================  ========================
+The draw of section 4 leaves five survivors. Four are proved equivalent
+to the RTL at the outputs of the module they change, under the
+conditions given in section 5.2. Mutant 27 has neither a test that catches it in the sign-off
+mutant runs nor a proof. The table below gives the status of each.
 
-Two survivors of an earlier draw were checked in the same way. The
-current draw holds three mutants of these kinds (1, 16 and 22), all
-caught.
+======  ==============================================  ================================
+Number  Change                                          Status
+======  ==============================================  ================================
+27      ``u_hfilter.valid_s05_q`` stuck at 1            No test, no proof (5.3)
+90      ``hout_first`` inverted in the load of          Proved at the ``fme_vfilter``
+        ``u_vfilter.rate_s06_q``                        outputs (5.4)
+94      ``valid_s04_q`` stuck at 1 in the load of       Proved at the ``fme_hfilter``
+        ``u_hfilter.rate_s05_q``                        outputs (5.5)
+105     ``best_rank_q != 3'd0`` stuck at 1 in the       Proved at the ``fme_step``
+        load of ``u_step.center_dx_q``                  outputs (5.6)
+109     Reset value of ``u_hfilter.index_q`` bit 2      Proved at the ``fme_hfilter``
+        inverted                                        outputs (5.7)
+======  ==============================================  ================================
 
-================================================  =================================
-Change                                            Verdict
-================================================  =================================
-Bit 11 of a Hadamard coefficient magnitude in     Caught by ``edges`` at all 16
-``u_cost``, stuck at 0, or stuck at 1 before the  coefficient positions
-negation
-Bit 4 of the RATE_ROW read address inverted       Caught by ``tables``,
-                                                  ``apb_reset`` and ``core_reset``
-================================================  =================================
+Four mutants of the current draw are of kinds that survived earlier
+draws, and all are caught. Mutant 29 sets bit 2 of the value that one of
+the four rate units stores for one offset (``u_step.table_value_q``).
+The ``tables`` run catches it through the per-offset lookup blocks of
+section 2, and the same fault applied by hand to each of the 68 unit and
+offset pairs fails ``tables`` on every one. Mutants 1 and 16 (bit 11 of a
+Hadamard coefficient magnitude) are caught by ``edges`` through the
+Hadamard basis patterns, and mutant 22 (bit 4 of the RATE_ROW read
+address) by ``tables``.
 
-Mutant 29 sets bit 2 of the value that one of the four rate units (row or
-column, predictor 0 or 1) stores for one offset. In the sign-off netlist
-it is the row unit of predictor 1 at ``dy = -1``. The ``tables`` run
-fails on the lookup block that ends at (0, -1), with a cost of 13,934 in
-place of 13,918. The same fault was applied on the scratch RTL to each of
-the 68 unit and offset pairs, and ``tables`` fails on every one. Before
-the lookup blocks were added, 22 of the 68 passed every run.
+5.2 Proof method
+----------------
 
-5.1 Mutant 27
+Each proof is run from the repository root by one command, with the
+survivor's number.
+
+.. code-block:: sh
+
+   python3 tests/formal/prove.py 105 --work /tmp/fme_formal
+
+The script copies the module's source, applies the mutant as a text
+change that matches exactly once, and renames the copy. A miter module
+under ``tests/formal`` instantiates the original and the mutant with
+shared inputs and raises ``mismatch`` when an output differs. Yosys reads
+the sources with ``read_slang``, without assertions, and every flop
+starts at zero, as in the sign-off prover. Reset and every other input
+are free in every cycle. ABC then merges equivalent signals by induction
+(``&scorr``) and proves with property directed reachability (``pdr``)
+that ``mismatch`` never rises. The script prints ``PROOF PASS`` only on
+that result, and fails on a counterexample, on a PDR run longer than
+600 s, on an edit that does not match, or on a tool error.
+
+The read data of every memory are free inputs shared by both copies.
+This covers any memory content, because the miter also compares the
+memory pins, and a memory address or write word is compared only while
+its enable is high, since the register file ignores it otherwise. The
+table below gives the wall-clock time of each proof, from one run of the
+four side by side.
+
+======  =====================  =================================================  ========
+Number  Miter                  Outputs compared only under a condition            Time
+======  =====================  =================================================  ========
+90      ``fme_vfilter_miter``  ``pred_rate`` while ``pred_valid`` and             31 s
+                               ``pred_first`` are high
+94      ``fme_hfilter_miter``  ``hout_vcoef``, ``hout_src_buf`` and               10 s
+                               ``hout_rate`` while ``hout_valid`` is high
+105     ``fme_step_miter``     None                                               155 s
+109     ``fme_hfilter_miter``  None beyond the memory pins                        9 s
+======  =====================  =================================================  ========
+
+Each qualified output is read by its consumer only under that condition.
+``fme_cost`` loads ``pred_rate`` only with a valid first lane group, and
+``fme_vfilter`` takes the coefficients, rate and source buffer only with
+a valid lane group, the source buffer reaching the source memory address
+two cycles later alongside its own valid flag. These consumer conditions
+are read from the RTL and are not part of the proofs.
+
+Each proof was also shown to fail where it should. Mutant 27 in the
+horizontal filter miter gives a counterexample at once, and a step
+controller mutant that loads ``center_dx_q`` from ``best_dy_q`` is not
+proved under the lemma of section 5.6.
+
+5.3 Mutant 27
 -------------
 
 ``valid_s05_q`` drives only ``hout_valid``. Held high, it makes the
@@ -227,11 +276,27 @@ lane groups reach the cost stage ahead of the next pass and in order.
 They add to the cost accumulator, which the first lane group of the next
 pass reloads, and they never raise ``cost_valid``, because their last
 flag is clear. The comparator takes a cost only on ``cost_valid``, in the
-cycle after the true last lane group. After a core reset the stale tag
-can also start source memory reads, which only change the memory's read
-port while no result depends on it.
+cycle after the true last lane group.
 
-5.2 Mutant 90
+After a core reset the stale tag is row 0, group 0. When the last pass
+before the reset was short, the cost stage then reads the source memory
+in every idle cycle until the first pass. Applied by hand to a scratch
+copy of the RTL, with the RTL assertions on, the mutant fails the
+``core_reset`` run at 13,033 ns on the source memory wrapper's assertion,
+because one of these reads hits the word that the loader writes in the
+same cycle. This breaks the rule of section 4.2 of the design
+specification that a word is never read in the cycle in which it is
+written. The sign-off mutant runs simulate the RTL without assertions, so
+this failure does not count there, and all eleven runs pass.
+
+No proof exists. The mutant changes ``hout_valid``, an output of
+``fme_hfilter``, so it is not equivalent at that module's outputs, and a
+proof over the vertical filter, the cost stage and the source memory was
+not attempted. A check that no memory is read outside the passes of a
+block would catch it, but the testbench cannot see memory reads
+(section 1).
+
+5.4 Mutant 90
 -------------
 
 With the mutant, ``rate_s06_q`` is loaded from every valid lane group
@@ -240,9 +305,11 @@ lane group of a pass to the first of the next, and a pass sends a lane
 group in every cycle, so ``rate_s06_q`` takes the pass's rate one cycle
 late. It is read only by the cost stage on the first output lane group,
 at least three cycles after the first lane group leaves the horizontal
-filter, and by then it holds the right value.
+filter, and by then it holds the right value. The proof drives both
+vertical filters from one horizontal filter, because the argument rests
+on the lane group timing of real passes.
 
-5.3 Mutant 94
+5.5 Mutant 94
 -------------
 
 ``tag_s04_q.first`` is set without ``valid_s04_q`` only between a reset
@@ -250,20 +317,31 @@ and the first pass, because the row counter is cleared by reset and
 stops at 15 or 22 at the end of a pass. The extra loads of
 ``rate_s05_q``, ``vcoef_s05_q`` and ``src_buf_s05_q`` in that interval
 are overwritten by the first lane group of the first pass before they
-are used. Each user is qualified by a valid flag, except the source
-memory read address, which changes only while the read enable is low.
+are used. The proof compares these three outputs only with a valid lane
+group, since they differ in the idle cycles before the first pass.
 
-5.4 Mutant 105
+5.6 Mutant 105
 --------------
 
 When the center wins a batch, ``best_rank_q`` is 0 in DECIDE and
-``best_dx_q`` and ``best_dy_q`` already equal the center. The center's
-own cost sets them at the start of the block, and afterwards they change
-only when a neighbor wins, in which case DECIDE moves the center there.
-Loading the center from them unconditionally therefore loads the value
-it already holds.
+``best_dx_q`` already equals the center. The center's own cost sets it at
+the start of the block, and afterwards it changes only when a neighbor
+wins, in which case DECIDE moves the center there. Loading the center
+from it unconditionally therefore loads the value it already holds. The
+sign-off mutant removes the condition from the load of ``center_dx_q``
+alone, and the proof applies the same change.
 
-5.5 Mutant 109
+This holds only while ``cost_valid`` follows the commands, because a
+cost arriving in DECIDE with no candidate outstanding would make the two
+differ. The proof therefore takes the timing of ``cost_valid`` from the
+horizontal filter, vertical filter and cost stage, driven by the original
+controller, and leaves the cost value free. It runs in two steps. PDR
+first proves the lemma on the original controller that ``best_dx_q``
+equals ``center_dx_q`` in every DECIDE of a neighbor batch with
+``best_rank_q`` at 0. Signal correspondence then takes the lemma as a
+constraint and reduces ``mismatch`` to a constant 0, which SAT confirms.
+
+5.7 Mutant 109
 --------------
 
 ``index_q`` is loaded from the command when a pass is accepted, so its
@@ -276,13 +354,11 @@ address pins of an idle memory.
 6 Scope
 =======
 
-The results above come from Verilator runs of the RTL. Gate-level
-simulation, timing and the physical checks were not run for this
-document. The mutant figures are for the default seed only. The scratch
-mutants of section 5 were applied by hand to a copy of the RTL kept out
-of the repository, so they show the effect of each change but are not
-the sign-off mutants themselves. The six survivors were also run on
-the mutated netlist that sign-off built for the earlier draw. There
-mutant 29 fails ``tables``, and the other five pass every run, as on the
-scratch RTL. The equivalence arguments of sections 5.1 to 5.5 are
-by inspection and were not proved formally.
+The results above come from Verilator runs of the RTL and from the
+proofs of section 5.2. Gate-level simulation, timing and the physical
+checks were not run for this document. The mutant figures are for the
+default seed only. The proofs cover the modules named in section 5.2,
+from a start of zeros, and rest on the consumer conditions given there.
+Mutant 27 was applied by hand to a copy of the RTL kept out of the
+repository, so that run shows the effect of the change but is not the
+sign-off mutant run itself.

@@ -24,7 +24,7 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "fme_tb",
-    "files": ["tb/fakeregfile_128x64.v", "tb/fme_tb.sv"],
+    "files": ["tb/fme_tb_memories.sv", "tb/fakeregfile_128x64.v", "tb/fme_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

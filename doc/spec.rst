@@ -262,6 +262,30 @@ least two cycles between a write and a read of one word. The wrapper
 asserts this, and each reader asserts that its reads stay inside its
 buffer.
 
+Each candidate pass reads the memories as given in the table below. A
+window pass reads each of its rows (section 3.1) once, at the same
+address in each of W0..W3. An H-row pass reads only the memory that
+serves it (section 3.2), four words for each row. Every pass reads the
+source memory for its 16 output rows. A source word holds the samples of
+two lane groups and is held by the memory between reads, so the residual
+stage reads each of the 64 words of the block's buffer once.
+
+============================  ===========  ====================  ====
+Pass                          W0..W3 each  Serving H-row memory  S
+============================  ===========  ====================  ====
+Window, vertical phase > 0    23           0                     64
+Window, vertical phase 0      16           0                     64
+H-row, vertical phase > 0     0            92 (7 x 4 + 16 x 4)   64
+H-row, vertical phase 0       0            64 (16 x 4)           64
+============================  ===========  ====================  ====
+
+The reads of a block are the sum over its passes, and a malformed block
+reads no memory. No memory is read in the idle cycles between blocks.
+After a core reset no memory is read until the next block starts. A
+block in progress when ``rst_n`` falls may still read on the first four
+``clk`` edges at which ``rst_n`` is low, because the logic is reset on
+the fourth (section 5.2).
+
 4.3 Pipeline
 ------------
 

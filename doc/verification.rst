@@ -36,18 +36,38 @@ Table write against a block              Applied at a block boundary, never insi
 Result hold                              ``res_valid`` and ``res_data`` stable until taken
 Core reset                               Ready and valid outputs low from the fourth reset
                                          edge to the third edge after release
+Memory reads of a block                  Each memory's reads equal the sum over the block's
+                                         passes, design specification section 4.2
+Idle memory reads                        None outside the passes of a block, counted
+                                         against the next block or at the end of the run
 APB reset                                PREADY low from the fourth reset edge
 Unmapped APB address                     PSLVERR after at most one wait cycle
 Leftover blocks                          Every accepted block produces a result
 =======================================  ==================================================
 
-Memory reads are not counted. The testbench sees only the ports, and
-the sign-off design check rejects a bench that refers to a signal inside
-``dut`` or binds a module into it, so the read enables of the seven
-memories cannot be observed from ``fme_tb``. The design specification
-gives the window and H-row reads of each pass (sections 3.1, 3.2, 4.2
-and 4.3) but gives no count for the source memory and no rule for reads
-outside the passes of a block.
+Memory reads are counted at the ports of the memories. The seven
+register files are black boxes whose behaviour the testbench supplies
+through its own model, ``tb/fakeregfile_128x64.v``, and that model
+counts each rising read clock edge with the read enable high. The count
+is kept in the package ``fme_tb_memories`` (``tb/fme_tb_memories.sv``),
+under a memory number that each model takes at time 0 from the last
+``u_mem_`` in its own instance path. The path is a hierarchy in the RTL
+and one escaped name in the flattened netlists (``\u_mem_s.u_regfile``),
+and both forms give the memory number. The bench itself makes no
+reference inside ``dut``, and the sign-off design check passes.
+
+The monitor takes the counts at each falling ``clk`` edge. The reads of a
+block are those between the appearance of the previous result and of its
+own, so a read in an idle cycle counts against the next block. The
+expected count of each memory comes from the bench model's passes and
+H-row tags, with the reads per pass of section 4.2 of the design
+specification, and a malformed block reads nothing. A core reset drops
+the reads up to its fourth ``clk`` edge, which belong to the aborted
+block, since the logic is reset on that edge. This is the only
+tolerance. At the end of a run, with no block waiting, no memory may
+have been read since the last result or core reset. A run fails when a
+model does not find its memory number, when two models find the same
+one, or when results were taken and no block had its reads checked.
 
 A run passes when its last line is ``BENCH PASS``. A watchdog ends a run
 that stalls, and a gap of 60,000 cycles without a result while blocks are
@@ -144,27 +164,28 @@ each of them, against the limit of 22, and the mean block period is
 4 Coverage and mutants
 ======================
 
-The figures below come from three sign-off runs on the RTL and testbench
-as they are now, with the default mutant seed. Each run passed.
+The figures below come from three sign-off runs on the frozen RTL and the
+testbench with the memory read check, with the default mutant seed. Each
+run passed.
 
 .. code-block:: sh
 
-   signoff run signoff/fme.toml --only lock,design,bench
-   signoff run signoff/fme.toml --only coverage
-   signoff run signoff/fme.toml --only mutants
+   signoff run signoff/fme.toml --only lock,design,bench -j 4
+   signoff run signoff/fme.toml --only mutants -j 4
+   signoff run signoff/fme.toml --only coverage -j 4
 
-The eleven runs of the bench took 2.9 s of RTL simulation together. The
-same checks run in CI on every landing since RTL freeze, and the full
-sign-off runs of runs 006 and 007 gave the same figures on the frozen
-RTL. The table below gives the coverage and mutant figures against their
-bars.
+The eleven runs of the bench took 2.5 s of RTL simulation together. The
+full sign-off runs recorded in runs 006 and 007 were made with the
+testbench before the memory read check, and caught 29 of 30 mutants of
+the whole draw. The table below gives the coverage and mutant figures against
+their bars.
 
 ==========================  ===========================  ==========
 Figure                      Value                        Bar
 ==========================  ===========================  ==========
 Line coverage               99.78 % (904 of 906)         90 %
 Branch coverage             98.71 % (382 of 387)         90 %
-Mutants caught, all         96.67 % (29 of 30)           85 %
+Mutants caught, all         100.00 % (30 of 30)          85 %
 Mutants caught, control     80.00 % (16 of 20)           70 %
 ==========================  ===========================  ==========
 
@@ -182,15 +203,17 @@ taken.
 5.1 Status
 ----------
 
-The draw of section 4 leaves five survivors. Four are proved equivalent
-to the RTL at the outputs of the module they change, under the
-conditions given in section 5.2. Mutant 27 has neither a test that catches it in the sign-off
-mutant runs nor a proof. The table below gives the status of each.
+The draw of section 4 leaves four survivors, all in control logic. Each
+is proved equivalent to the RTL at the outputs of the module it changes,
+under the conditions given in section 5.2. Mutant 27, which survived the
+same draw before the memory read check, is now caught. The table below
+gives the status of each.
 
 ======  ==============================================  ================================
 Number  Change                                          Status
 ======  ==============================================  ================================
-27      ``u_hfilter.valid_s05_q`` stuck at 1            No test, no proof (5.3)
+27      ``u_hfilter.valid_s05_q`` stuck at 1            Caught by ``search``, memory
+                                                        read check (5.3)
 90      ``hout_first`` inverted in the load of          Proved at the ``fme_vfilter``
         ``u_vfilter.rate_s06_q``                        outputs (5.4)
 94      ``valid_s04_q`` stuck at 1 in the load of       Proved at the ``fme_hfilter``
@@ -278,23 +301,28 @@ pass reloads, and they never raise ``cost_valid``, because their last
 flag is clear. The comparator takes a cost only on ``cost_valid``, in the
 cycle after the true last lane group.
 
-After a core reset the stale tag is row 0, group 0. When the last pass
-before the reset was short, the cost stage then reads the source memory
-in every idle cycle until the first pass. Applied by hand to a scratch
-copy of the RTL, with the RTL assertions on, the mutant fails the
-``core_reset`` run at 13,033 ns on the source memory wrapper's assertion,
-because one of these reads hits the word that the loader writes in the
-same cycle. This breaks the rule of section 4.2 of the design
-specification that a word is never read in the cycle in which it is
-written. The sign-off mutant runs simulate the RTL without assertions, so
-this failure does not count there, and all eleven runs pass.
+After a reset the stale tag is row 0, group 0, and the cost stage can
+then read the source memory in idle cycles until the first pass. These
+reads break the rule of section 4.2 of the design specification that no
+memory is read outside the passes of a block, and the memory read check
+of section 1 counts them against the first block after the reset. In the
+sign-off mutant run of section 4 the mutant fails ``search`` on its
+first result, as follows.
 
-No proof exists. The mutant changes ``hout_valid``, an output of
-``fme_hfilter``, so it is not equivalent at that module's outputs, and a
-proof over the vertical filter, the cost stage and the source memory was
-not attempted. A check that no memory is read outside the passes of a
-block would catch it, but the testbench cannot see memory reads
-(section 1).
+.. code-block:: text
+
+   ERROR: 8061.2 ns: result 1 tag 78: 7105 reads of S, expected 1152
+
+The same change was applied by hand to a copy of the RTL outside the
+repository, with the RTL assertions off (Verilator ``--no-assert``) as in
+the sign-off mutant runs. All eleven runs then fail. Ten fail on their
+first result, with 5,953 extra source reads (6,014 in ``backpressure``)
+since the reset at the start of the run, and ``core_reset`` fails on the
+first result after four of its core resets, with 105 to 107 extra reads
+each. No other result has a wrong
+count, so the extra reads fall only between a reset and the first pass.
+The testbench as it was before the check passes all eleven runs on the
+same copy.
 
 5.4 Mutant 90
 -------------
@@ -359,6 +387,9 @@ proofs of section 5.2. Gate-level simulation, timing and the physical
 checks were not run for this document. The mutant figures are for the
 default seed only. The proofs cover the modules named in section 5.2,
 from a start of zeros, and rest on the consumer conditions given there.
-Mutant 27 was applied by hand to a copy of the RTL kept out of the
-repository, so that run shows the effect of the change but is not the
-sign-off mutant run itself.
+Mutant 27 was also applied by hand to a copy of the RTL kept out of the
+repository, with assertions off. That run shows the effect of the change
+but is not the sign-off mutant run, which catches it on its own. The
+memory read check was run on the RTL only. Its memory numbers were
+found from the escaped instance names of a flattened netlist in a small
+Icarus test, but no gate-level run was made.

@@ -59,7 +59,8 @@ python3 scripts/scan_chains.py "$netlist" --include "$work/scan_chains.svh" "${o
 # --------------------------------------------------------------------
 
 iverilog -g2012 -I "$work" -o "$work/scan.vvp" -s scan_shift_tb \
-  "$netlist" "$work/cells.v" scripts/icg_model.v tb/fakeregfile_128x64.v scripts/scan_shift_tb.sv \
+  "$netlist" "$work/cells.v" scripts/icg_model.v tb/fme_tb_memories.sv tb/fakeregfile_128x64.v \
+  scripts/scan_shift_tb.sv \
   > "$work/compile.log" 2>&1 \
   || { tail -20 "$work/compile.log"; echo "SCAN FAIL: compile failed"; exit 1; }
 

@@ -37,7 +37,7 @@ cd "$root"
 # select on as X, so this check is stricter than the source semantics.
 sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 blackboxes="--blackboxed-module ICGx8DC_ASAP7_75t_R --blackboxed-module fakeregfile_128x64"
-read="read_slang --top fme --keep-hierarchy --ignore-assertions $blackboxes $sources scripts/icg_model.v tb/fakeregfile_128x64.v"
+read="read_slang --top fme --keep-hierarchy --ignore-assertions $blackboxes $sources scripts/icg_model.v tb/fme_tb_memories.sv tb/fakeregfile_128x64.v"
 yosys -q -l "$work/elaborate.log" \
   -p "$read; proc -norom; bwmuxmap; opt_clean; write_verilog -noattr $work/fme_rtl.v" \
   || { echo "XCHECK FAIL: elaboration failed, see $work/elaborate.log"; exit 1; }
@@ -47,7 +47,7 @@ yosys -q -l "$work/elaborate.log" \
 # --------------------------------------------------------------------
 
 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb \
-  "$work/fme_rtl.v" scripts/icg_model.v tb/fakeregfile_128x64.v scripts/xcheck_tb.sv \
+  "$work/fme_rtl.v" scripts/icg_model.v tb/fme_tb_memories.sv tb/fakeregfile_128x64.v scripts/xcheck_tb.sv \
   > "$work/compile.log" 2>&1 \
   || { cat "$work/compile.log"; echo "XCHECK FAIL: compile failed"; exit 1; }
 

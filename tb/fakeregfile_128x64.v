@@ -35,6 +35,16 @@ module fakeregfile_128x64 (
   reg  [6:0] write_addr;
   reg  [6:0] read_addr;
 
+  // Read count of this instance, kept in the testbench's package so that
+  // the testbench needs no path into the design
+  import fme_tb_memories::count_read;
+  import fme_tb_memories::register_model;
+
+  int        memory_number = -1;
+
+  initial
+    memory_number = register_model($sformatf("%m"));
+
   // Write under the bit mask
   always @(posedge wclk) begin
     if (wen_in) begin
@@ -52,6 +62,7 @@ module fakeregfile_128x64 (
   // Registered read, held between reads
   always @(posedge rclk) begin
     if (ren_in) begin
+      count_read(memory_number);
       read_seen  = 1'b1;
       read_time  = $time;
       read_addr  = raddr_in;

@@ -295,6 +295,9 @@ package fme_tb_model;
     int last [2];
     int last_written;
     int hrow_passes;
+    int window_reads;
+    int hrow_reads [2];
+    int source_reads;
 
     function new();
       valid         = '{0, 0};
@@ -303,6 +306,9 @@ package fme_tb_model;
       last          = '{0, 0};
       last_written  = 1;
       hrow_passes   = 0;
+      window_reads  = 0;
+      hrow_reads    = '{0, 0};
+      source_reads  = 0;
     endfunction
 
     function bit serves(int memory, int cdx, int cdy);
@@ -312,15 +318,19 @@ package fme_tb_model;
       return valid[memory] && dx[memory] == cdx && need_first >= first[memory] && need_last <= last[memory];
     endfunction
 
-    // Issue cycles of one candidate pass, with the tag update of a window pass
+    // Issue cycles of one candidate pass, with the tag update of a window
+    // pass and the memory reads of section 4.2 of the specification
     function int issue(int pdx, int pdy, int cdx, int cdy);
       bit vertical_phase;
       int target;
       vertical_phase = (pdy & 7) != 0;
+      source_reads += 64;
       if (serves(0, pdx, pdy) || serves(1, pdx, pdy)) begin
         hrow_passes++;
+        hrow_reads[serves(0, pdx, pdy) ? 0 : 1] += vertical_phase ? 92 : 64;
         return vertical_phase ? 156 : 128;
       end
+      window_reads += vertical_phase ? 23 : 16;
       if (serves(0, cdx, cdy))
         target = 1;
       else if (serves(1, cdx, cdy))
@@ -359,6 +369,9 @@ package fme_tb_model;
     int          tag_dx [2];
     int          tag_first [2];
     int          tag_last [2];
+    int          window_reads;
+    int          hrow_reads [2];
+    int          source_reads;
 
     function new();
       result        = '0;
@@ -382,6 +395,9 @@ package fme_tb_model;
       tag_dx        = '{0, 0};
       tag_first     = '{0, 0};
       tag_last      = '{0, 0};
+      window_reads  = 0;
+      hrow_reads    = '{0, 0};
+      source_reads  = 0;
     endfunction
   endclass
 
@@ -515,6 +531,9 @@ package fme_tb_model;
       outcome.tag_dx        = tags.dx;
       outcome.tag_first     = tags.first;
       outcome.tag_last      = tags.last;
+      outcome.window_reads  = tags.window_reads;
+      outcome.hrow_reads    = tags.hrow_reads;
+      outcome.source_reads  = tags.source_reads;
       return outcome;
     endfunction
   endclass
@@ -903,6 +922,7 @@ module fme_tb;
   endfunction
 
   task automatic finish_run();
+    check_reads_at_end();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1130,6 +1150,12 @@ module fme_tb;
   longint       workload_last     = 0;
   int           workload_blocks   = 0;
 
+  // Memory reads, from the read counters of the register file models
+  int unsigned  reads_settled [fme_tb_memories::MEMORIES] = '{default: 0};
+  int unsigned  reads_base    [fme_tb_memories::MEMORIES] = '{default: 0};
+  int unsigned  block_reads   [fme_tb_memories::MEMORIES] = '{default: 0};
+  int           reads_checked     = 0;
+
   initial begin
     foreach (phase_cover[i, j, k])
       phase_cover[i][j][k] = 0;
@@ -1336,6 +1362,7 @@ module fme_tb;
       version_used = chosen;
     end
     outcome = best;
+    check_reads(e.block.tag(), outcome);
 
     // Case file agreement
     if (e.has_file) begin
@@ -1500,6 +1527,9 @@ module fme_tb;
       if (appear) begin
         appear_cycle = cycle;
         appear_time  = $realtime;
+        foreach (block_reads[m])
+          block_reads[m] = reads_settled[m] - reads_base[m];
+        reads_base = reads_settled;
       end
       if (res_valid && res_ready) begin
         check_result(res_data);
@@ -1515,6 +1545,66 @@ module fme_tb;
     res_ready_seen = res_ready;
     res_data_seen  = res_data;
   end
+
+  // ------------------------------------------------------------------
+  // Memory reads
+  // ------------------------------------------------------------------
+
+  // Counts are taken at the falling edge, when the reads of the rising
+  // edge have been counted. The logic behind the ports is reset on the
+  // fourth clk edge of a core reset (three synchronizer flops, then the
+  // reset itself), so reads up to that edge belong to the block that the
+  // reset aborts and are dropped.
+  always @(negedge clk) begin
+    reads_settled = fme_tb_memories::memory_reads;
+    if (!rst_n && reset_edges == 4)
+      reads_base = reads_settled;
+  end
+
+  // Reads between the appearance of the previous result (or a core reset)
+  // and this one, so reads in idle cycles count against the next block
+  function automatic void check_reads(int tag, SearchResult outcome);
+    int expected;
+    for (int m = 0; m < fme_tb_memories::MEMORIES; m++) begin
+      if (outcome.malformed)
+        expected = 0;
+      else if (m < fme_tb_memories::S)
+        expected = outcome.window_reads;
+      else if (m == fme_tb_memories::S)
+        expected = outcome.source_reads;
+      else
+        expected = outcome.hrow_reads[m - fme_tb_memories::H0];
+      if (int'(block_reads[m]) != expected)
+        fail($sformatf("result %0d tag %0d: %0d reads of %s, expected %0d", results, tag, block_reads[m],
+                       fme_tb_memories::memory_name(m), expected));
+    end
+    reads_checked++;
+  endfunction
+
+  // Every model must have found its memory, and no memory may be read
+  // after the last result unless a block is still waiting
+  function automatic void check_reads_at_end();
+    bit    waiting;
+    string idle;
+    for (int m = 0; m < fme_tb_memories::MEMORIES; m++)
+      if (fme_tb_memories::models_of(m) != 1)
+        fail($sformatf("%0d register file models found memory %s", fme_tb_memories::models_of(m),
+                       fme_tb_memories::memory_name(m)));
+    if (fme_tb_memories::models_of(-1) != 0)
+      fail($sformatf("%0d register file models did not find their memory", fme_tb_memories::models_of(-1)));
+    if (results != 0 && reads_checked == 0)
+      fail("no block had its memory reads checked");
+    waiting = expect_queue.size() != 0 || !rst_n;
+    idle = "not checked, a block was waiting";
+    if (!waiting) begin
+      for (int m = 0; m < fme_tb_memories::MEMORIES; m++)
+        if (reads_settled[m] != reads_base[m])
+          fail($sformatf("%0d reads of %s after the last result or core reset", reads_settled[m] - reads_base[m],
+                         fme_tb_memories::memory_name(m)));
+      idle = "checked";
+    end
+    $display("%s: memory reads checked for %0d blocks, idle reads %s", test_name, reads_checked, idle);
+  endfunction
 
   function automatic void clear_partial();
     win_packet = new();

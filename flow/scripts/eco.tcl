@@ -43,15 +43,17 @@ puts [format "ECO %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO $mode: $electrical slew and capacitance violations"
 
-# Slew and capacitance are repaired at global route, with margin.  Here
-# they are reported and left: repair_design after detailed routing has
-# no parasitics for the nets it creates (EST-0027, wire-load models),
-# and in one run its three new buffers turned 23 slew misses into 62
-# and -2.3 ps of setup into -39.8.
+# Slew and capacitance are repaired at global route, with margin.
+# repair_design is not run here: after detailed routing it has no
+# parasitics for the nets it creates (EST-0027, wire-load models), and
+# in one run its three new buffers turned 23 slew misses into 62 and
+# -2.3 ps of setup into -39.8.  A miss left by routing is repaired
+# below by splitting its net between the buffer and a copy of it.
 set repair_setup  [expr {$mode eq "func" && $setup_slack < 0}]
 set repair_hold   [expr {$hold_slack < 0}]
+set repair_slew   [expr {$electrical > 0}]
 
-if {!$repair_setup && !$repair_hold} {
+if {!$repair_setup && !$repair_hold && !$repair_slew} {
   puts "ECO $mode: nothing to repair, database passed through"
   write_db $output.odb
   file copy -force $spef $output.spef
@@ -81,6 +83,92 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin 2 -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -max_utilization 85
 }
+
+# ====================================================================
+# Slew by buffer cloning
+# ====================================================================
+
+# Routing can leave a wide net over its slew limit although global
+# route met it with margin: in the first 1.6:1 run, a BUFx24 placed by
+# repair drove 135 loads within 4 x 3 um at 328 ps against 320.  Such
+# a net is split by location between its buffer and a copy of the
+# buffer beside the copy's half of the loads, both fed from the
+# buffer's input net.  The split comes after the timing repair, which
+# so works on extracted wires alone.  The two nets that change lose
+# their wires, and only the copy is new.
+set split_nets {}
+if {$repair_slew} {
+  with_output_to_variable slew_report { report_check_types -max_slew -max_capacitance -violators }
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict set split_nets [$net getName] $net
+  }
+}
+
+set split_count 0
+dict for {net_name net} $split_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] || [llength $loads] < 2} {
+    puts "ECO $mode: slew miss on $net_name left, its driver is no buffer with two loads or more"
+    continue
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  set inputs {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  if {[llength $inputs] != 1 || ![string match {BUF*} [$master getName]]} {
+    puts "ECO $mode: slew miss on $net_name left, driven by [$master getName]"
+    continue
+  }
+  set input_net [[lindex $inputs 0] getNet]
+
+  # Loads by x, then y: the copy takes the half beyond the median
+  set ordered {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend ordered [list $x $y $iterm]
+  }
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set ordered [lsort -real -index $axis $ordered]
+  set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+
+  set copy_name "eco_split_${split_count}_[$buffer getName]"
+  set copy [odb::dbInst_create $block $master $copy_name]
+  set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+  set x_sum 0
+  set y_sum 0
+  foreach entry $moved {
+    lassign $entry x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set input_pin [[[lindex $inputs 0] getMTerm] getName]
+  [$copy findITerm $input_pin] connect $input_net
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  $copy setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+
+  foreach changed [list $net $input_net] {
+    set wire [$changed getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO $mode: $net_name split, [llength $moved] of [llength $loads] loads to $copy_name ([$master getName])"
+  incr split_count
+}
+global_connect
 
 # Only new and resized cells may move during legalization.
 set held {}

@@ -22,10 +22,10 @@ floorplan database of the frozen outline, which
 ``flow/scripts/floorplan.tcl`` writes for the netlist synthesized at RTL
 freeze. Pins and supply pins
 are not moved by any later stage. Timing, insertion delay, IR drop, scan
-chain and port cell figures were read from run 007, the last signed-off
-database, which was built on the earlier 179.550 x 113.940 um outline.
-Each of those figures is in a table whose introducing sentence names
-run 007, and they will be replaced from the run on the frozen outline.
+chain and port cell figures were read from run 009, a complete
+``make signoff`` on the frozen outline, whose sign-off run ended
+``SIGNOFF PASS``. Each of those figures is in a table whose introducing
+sentence names run 009.
 
 2 Outline and orientation
 =========================
@@ -122,16 +122,16 @@ The drop is measured inside the macro from its M9 pins, which the
 analysis holds at an ideal supply. The drop of the chip's own grid up to
 those pins adds to it. The limit is 3% of the supply on each rail.
 
-The table below gives the static drop of run 007. The sign-off figure
+The table below gives the static drop of run 009. The sign-off figure
 is at the power of the bench workload at TT (0.7 V). The flow's own
 estimate uses the tool's default activity at SS (0.63 V) and is given
 for comparison, because it shows how far the drop moves with activity.
 
 ===================================  ===========  ====================  ====================
-Analysis (run 007)                   Power        VDD                   VSS
+Analysis (run 009)                   Power        VDD                   VSS
 ===================================  ===========  ====================  ====================
-Sign-off, workload at TT             51.3 mW      10.8 mV (1.54%)       13.7 mV (1.96%)
-Flow estimate, default activity, SS  179 mW       49.3 mV (7.83%)       47.2 mV (7.49%)
+Sign-off, workload at TT             51.3 mW      10.1 mV (1.45%)       9.0 mV (1.28%)
+Flow estimate, default activity, SS  180 mW       51.0 mV (8.10%)       45.2 mV (7.17%)
 Memories in the sign-off power       19.3 mW
 ===================================  ===========  ====================  ====================
 
@@ -149,24 +149,26 @@ them. ``pclk`` has a small tree of its own.
 Insertion delay is the arrival of the rising edge from the clock pin,
 midway between its early and late value under the functional SDC's
 derates. The table below was measured with OpenROAD on the final
-database of run 007 with the sign-off parasitics, from an ideal edge at
+database of run 009 with the sign-off parasitics, from an ideal edge at
 the pin. The last column is the mean with the BUFx2_ASAP7_75t_R driver
 that the SDC puts on every input, which is the reference of the port
-budgets in section 6 and the figure the sign-off run reports.
+budgets in section 6 and the figure the sign-off run reports. The
+memory column covers the read and write clock pins of all seven
+memories.
 
 ======  ===========  ==================  ==================  ===========  ==================  ==================
 Corner  ``clk``      ``clk`` registers   ``clk`` memory      ``pclk``     ``pclk`` registers  Mean with driver,
         mean (ps)    min .. max (ps)     pins min .. max     mean (ps)    min .. max (ps)     clk / pclk (ps)
                                          (ps)
 ======  ===========  ==================  ==================  ===========  ==================  ==================
-SS      203.8        192.6 .. 227.1      251.7 .. 259.2      53.0         51.3 .. 54.5        243.6 / 70.1
-TT      155.6        146.1 .. 176.6      188.0 .. 193.7      40.2         38.6 .. 41.5        178.9 / 51.1
-FF      128.0        119.3 .. 148.5      151.4 .. 156.5      33.0         31.5 .. 34.3        142.6 / 40.3
+SS      202.8        192.2 .. 222.6      247.9 .. 257.7      54.5         52.4 .. 58.4        238.3 / 72.8
+TT      154.3        145.0 .. 168.1      184.9 .. 192.5      41.5         39.5 .. 45.0        175.6 / 53.0
+FF      126.7        117.7 .. 139.4      148.8 .. 155.6      34.3         32.3 .. 37.7        140.2 / 41.9
 ======  ===========  ==================  ==================  ===========  ==================  ==================
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. The next table gives the
-rising-edge values of the run 007 views, with the input capacitance of
+rising-edge values of the run 009 views, with the input capacitance of
 the clock pins. These arcs come from the timing model's own analysis in
 the views step and do not equal the measured figures above.
 
@@ -174,18 +176,18 @@ the views step and do not equal the measured figures above.
 Corner  ``clk`` min .. max    ``pclk`` min .. max   ``clk`` pin  ``pclk`` pin
         (ps)                  (ps)                  (fF)         (fF)
 ======  ====================  ====================  ===========  ============
-SS      188.8 .. 265.8        50.0 .. 55.9          7.87         2.86
-TT      143.5 .. 198.4        37.7 .. 42.5          7.96         2.95
-FF      117.2 .. 160.2        30.8 .. 35.0          8.10         3.09
+SS      187.7 .. 264.3        51.0 .. 60.0          6.74         3.07
+TT      141.9 .. 197.2        38.5 .. 46.1          6.83         3.16
+FF      115.4 .. 159.3        31.5 .. 38.6          6.97         3.30
 ======  ====================  ====================  ===========  ============
 
 For balancing, the chip tree must treat the ``clk`` pin as a sink whose
 registers see the edge one mean insertion delay later. The port budgets
 of section 6 count from that mean arrival, and every register on a port
-path lies within 44 ps of it at every corner. The two clocks need no
-balancing against each other in functional mode, because every crossing
-between them passes a synchronizer or carries data held stable across
-it, and is bounded with no hold check.
+path lies within 44 ps of it at every corner (16.2 ps at most in run
+009). The two clocks need no balancing against each other in functional
+mode, because every crossing between them passes a synchronizer or
+carries data held stable across it, and is bounded with no hold check.
 
 6 Ports
 =======
@@ -224,7 +226,7 @@ budget of 2,000 ps against the clock of its domain.
 --------------------
 
 The table below gives the cell at each port and the first or last
-register, as traced through the final netlist of run 007. Register names
+register, as traced through the final netlist of run 009. Register names
 are those of the netlist.
 
 ===================================  =====================  =====================================================
@@ -244,8 +246,9 @@ Ports                                Cell at the pin        First or last regist
 ``res_data``, ``res_valid``          BUFx2_ASAP7_75t_R      ``u_step.res_data``, ``u_step.res_valid``
 ``res_ready``                        BUFx2_ASAP7_75t_SL     Result register, ``u_step.state_q`` and the
                                                             loader's buffer release (81 registers)
-``apb_psel``, ``apb_paddr``          BUFx2_ASAP7_75t_R      ``u_apb.request_q``, ``u_apb.hold_word_q`` and the
-                                                            PRDATA, PREADY and PSLVERR registers
+``apb_psel``, ``apb_paddr``          BUFx2_ASAP7_75t_R      ``u_apb.request_q``, ``u_apb.apb_state_q``, the hold
+                                                            registers and the PRDATA, PREADY and PSLVERR
+                                                            registers
 ``apb_pwdata[15:0]``                 BUFx2_ASAP7_75t_R      ``u_apb.hold_data_q``
 ``apb_pwrite``                       BUFx2_ASAP7_75t_R      ``u_apb.hold_write_q``
 ``apb_prdata[15:0]``                 BUFx2_ASAP7_75t_R      ``u_apb.apb_prdata``
@@ -267,14 +270,14 @@ Inputs that the design ignores have no cell and no load in the macro:
 6.3 Timing at sign-off
 ----------------------
 
-The table below gives the worst slack of run 007 in each mode and
+The table below gives the worst slack of run 009 in each mode and
 corner, in ps.
 
 =====  ========  ========  ========  ========  ========  ========
 Mode   SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
 =====  ========  ========  ========  ========  ========  ========
-func   +5.4      +24.1     +134.9    +14.4     +184.8    +9.2
-shift  +625.2    +24.1     +714.3    +14.4     +762.8    +9.2
+func   +3.5      +24.8     +126.9    +14.8     +181.1    +7.5
+shift  +661.6    +24.8     +735.3    +14.8     +776.7    +7.5
 =====  ========  ========  ========  ========  ========  ========
 
 7 Resets
@@ -330,14 +333,14 @@ must be held low, and ``scan_out`` carries no data.
 
 Chains are stitched by location after placement, so their membership,
 lengths and lockup latches are rebuilt by every run. The chain count and
-pins are fixed. The table below gives the chains of run 007.
+pins are fixed. The table below gives the chains of run 009.
 
 ==========================  ===============================================
-Item (run 007)              Value
+Item (run 009)              Value
 ==========================  ===============================================
 Chain length                513 to 515 flops
 Scan flops on chains        8,218 of 8,218
-Lockup latches              3, on chains 8, 9 and 10 (DLLx1_ASAP7_75t_R)
+Lockup latches              4, on chains 7, 8, 9 and 10 (DLLx1_ASAP7_75t_R)
 ==========================  ===============================================
 
 A lockup latch sits where a chain passes from ``clk`` flops to ``pclk``
@@ -406,10 +409,9 @@ timing report of its mode on the final wiring.
 
 The timing model declares VDD and VSS as signal inputs, so ``views.tcl``
 rewrites them in each Liberty file as ``pg_pin`` groups with a
-``voltage_map`` at the corner's nominal voltage. The views of run 007
-were written before this repair and still carry VDD and VSS as signal
-inputs, so the Liberty views must be taken from the run on the frozen
-outline.
+``voltage_map`` at the corner's nominal voltage. The views of run 009
+carry both as ``pg_pin`` groups, with VDD mapped to 0.63 V at SS, 0.70 V
+at TT and 0.77 V at FF.
 
 ``make check-views``, part of ``make backend-checks``, reads the views
 as the chip reads them. It compares the LEF size with the die of the
@@ -437,5 +439,6 @@ therefore are estimates:
 The port budgets and the setup, hold and clock-to-output arcs of the
 Liberty views do not depend on the model, because no port path reaches a
 memory without a register between.
-The worst paths of run 007 (setup at SS into ``u_apb.core_rdata_q[6]``,
-hold at FF from ``apb_pwdata[13]``) are not memory paths.
+The worst paths of run 009 (setup at SS from ``u_step.center_batch_q``
+into ``u_step.center_col_seen[16]``, hold at FF from ``desc_data[98]``
+into ``u_step.u_queue.entry_q[1][98]``) are not memory paths.

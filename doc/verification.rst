@@ -175,10 +175,10 @@ run passed.
    signoff run signoff/fme.toml --only coverage -j 4
 
 The eleven runs of the bench took 2.5 s of RTL simulation together. The
-full sign-off runs recorded in runs 006 and 007 were made with the
-testbench before the memory read check, and caught 29 of 30 mutants of
-the whole draw. The table below gives the coverage and mutant figures against
-their bars.
+full sign-off run of run 009 gave the same figures. Runs 006 to 008 were
+made with the testbench before the memory read check, and caught 29 of
+30 mutants of the whole draw. The table below gives the coverage and
+mutant figures against their bars.
 
 ==========================  ===========================  ==========
 Figure                      Value                        Bar

@@ -9,86 +9,89 @@ flat hard macro, `fme`, in ASAP7 at 1.125 GHz (889 ps), with seven
 
 ![Routed fme macro, signal layers M2 to M7](runs/fme_final.png)
 
-The picture is the final GDS of run 007, drawn by
+The picture is the final GDS of run 009, drawn by
 `flow/scripts/gds_image.py` (`make picture`) with the signal layers M2
 to M7 only. The seven memories are the areas that only supply straps
 cross, three in the north row and four in the south row.
 
-The design is **signed off**: `make signoff` in a fresh clone with an
-empty build folder rebuilt every result from synthesis to the GDS and
-the hand-off views (run 007), and the full `signoff` run on it ended
-`SIGNOFF PASS` with 27 checks passed and none open; the own checks
-passed as well. `signoff/pending` is empty. The run and how it was
-started are in `runs/007-signoff-pass.rst`.
-
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`).
+Every figure below comes from run 009, one uninterrupted `make signoff`
+from a clean checkout of commit 1c7db60 (record in
+`runs/009-signoff-pass.rst`), unless its row names another source.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 889 ps, slack 0 | +5.4 ps in func (TT +134.9 ps, FF +184.8 ps); shift +625.2 ps | 007 |
-| Hold at SS, TT and FF | 0 ps | +24.1 ps at SS, +14.4 ps at TT, +9.2 ps at FF | 007 |
-| Cost latency, last row read to comparator | 22 cycles | 21 | bench `test=workload` |
-| Block time, two moves per precision | 4,700 cycles | mean 4,415.9 (bench workload), worst 4,582 (model) | bench, `model/enumeration.txt` |
-| Cells | about 50,000 planned, 150,000 allowed | 66,543 after synthesis (61,379 logic cells), 69,845 placed | 007 |
-| Outline | 1.6:1 rectangle | core 175.230 x 109.620 um, die 179.550 x 113.940 um | 006 (RTL freeze), 007 |
-| Starting utilization | 56% | 55.9% (59.3% final) | 007 |
-| Scan chains | 16, within 10% | 16 chains of 513 to 515 flops, every clone on a chain | 007 |
-| SLVT share | at most 32% of cells | 9.5% (6,619 of 69,845) | 007 |
-| Pin sides | streams west, result east, APB and clocks north | 0 pins off their side | 007 |
-| Signal layers | M1 to M7 | no signal wire above M7 | 007 |
-| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 33.9 ps, port skew 8.0 ps, slew 25.6 ps | 007 |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 289.9 ps (320), worst load 16.4 fF (23.04), every port buffered | 007 |
-| DRC, LVS | no error beyond a stock block's | 0 and clean | 007 |
-| Static IR drop | 3% per rail | VDD 1.54%, VSS 1.96% at 51.3 mW (workload at TT) | 007 |
-| Bench runs | all pass | 11 of 11 | `make bench`, 007 |
-| Coverage | 90% of lines and branches | 99.8% and 98.7% | `doc/verification.rst`, 007 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `doc/verification.rst`, 007 |
+| Target | Limit | Result |
+|---|---|---|
+| Core clock, setup at SS | 889 ps, slack 0 | +3.5 ps in func (TT +126.9 ps, FF +181.1 ps); shift +661.6 ps |
+| Hold at SS, TT and FF | 0 ps | +24.8 ps at SS, +14.8 ps at TT, +7.5 ps at FF |
+| Cost latency, last row read to comparator | 22 cycles | 21 (bench workload) |
+| Block time, two moves per precision | 4,700 cycles | mean 4,415.9 (bench workload), worst 4,582 (`model/enumeration.txt`) |
+| Cells | about 50,000 planned, 150,000 allowed | 66,543 after synthesis (61,379 logic cells), 70,008 placed |
+| Outline, die | 1.6:1 rectangle, at most 20,500 um2 | 181.008 x 113.130 um, 1.6000:1, 20,477.4 um2 |
+| Outline, core | 2.16 um inside the die | 176.688 x 108.810 um, 1.6238:1, 19,225.4 um2 |
+| Starting utilization | 56% | 55.9% (59.3% final) |
+| Scan chains | 16, within 10% | 16 chains of 513 to 515 flops, every clone on a chain |
+| SLVT share | at most 32% of cells | 9.4% (6,581 of 70,008) |
+| Pin sides | streams west, result east, APB and clocks north | 0 of 425 pins off their side |
+| Signal layers | M1 to M7 | no signal wire above M7 |
+| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 27.0 ps, port skew 16.2 ps, clock slew 27.7 ps |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 279.8 ps (320), worst load 12.4 fF (23.04), every port buffered |
+| DRC, LVS | no error beyond a stock block's | 0 and clean |
+| Static IR drop | 3% per rail | VDD 1.45%, VSS 1.28% at 51.3 mW (workload at TT) |
+| Bench runs | all pass | 11 of 11, memory reads counted per block |
+| Coverage | 90% of lines and branches | 99.8% and 98.7% |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 |
 
-The per-stage slack table is in `runs/007-signoff-pass.rst`; the list
-of cloned registers with their fanout is the output of
-`make clone-chains` (excerpt in `runs/006-first-full-pass.rst`).
+The design is **signed off**: run 009 ended `SIGNOFF PASS` with the lock
+check comparing `signoff/fme.limits.toml` with the locked copy beside the
+clone, and its own checks passed. `signoff/pending` is empty.
+Release 1.0 is this repository at the tag `v1.0`, with run 009's
+database as the release database. `signoff run signoff/fme.toml
+--release` on that database ended `SIGNOFF PASS fme: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, the record check
+included (`runs/009-signoff-pass.rst`, section 8).
 
-Setup at SS (+5.4 ps) and hold at FF (+9.2 ps) meet the limits with
-little to spare. The memory timing rests on the register file's
-typical-only model, derated by 10%.
+The stage slack table, s00 to s14 and every register outside the
+stages, is `runs/stage_slack.rst`, and the cloned-register list with
+each copy's loads and chain position is `runs/clone_list.rst`. Both are
+generated from run 009's final database by `make stage-slack` and
+`make clone-chains`.
+
+Setup at SS (+3.5 ps) and hold at FF (+7.5 ps) meet the limits
+with little to spare. The memory timing rests on the register file's
+typical-only model, derated by 10%, so every figure of a memory path is
+an estimate.
 
 ## Status
 
-RTL freeze is declared at commit efbc89d: the RTL may change from now on
-only for a reason from a report, a review or a failing test. The outline
-above is computed for that netlist at 56% and 1.6:1.
+RTL freeze is declared at commit efbc89d, and the RTL has not changed
+since. The outline is computed for that netlist at 56% and 1.6:1 on the
+die.
 
 Closed: the specification, the reference model and its throughput
-enumeration, the full-size RTL, the self-checking testbench with
-coverage and mutants (all in CI), constraints for both modes, every
-stage of the flow from synthesis to GDS and the hand-off views with the
-project's own checks, and the sign-off of run 007.
+enumeration, the full-size RTL, the self-checking testbench with memory
+read counts, coverage and mutants (all in CI), constraints for both
+modes, every stage of the flow from synthesis to GDS with the ECO
+passes, the hand-off views with the project's own checks, the
+integration notes (`doc/integration.rst`), and the sign-off of run 009.
 
-Open: nothing in `signoff/pending`. Run 007 was made by three starts
-of `make signoff` in one clone (the record says why). One uninterrupted
-start in a second clone repeated its databases exactly up to the final
-database; its views, sign-off run and own checks had not ended when the
-record was written.
+Open: nothing in `signoff/pending`. The four surviving mutants are
+proved equivalent at their module's outputs (`doc/verification.rst`);
+the proofs run outside CI.
 
 Flat timing across a hierarchy does not apply: the macro is one flat
 level.
 
-## Layout of the repository
+## Rebuilding
 
-| Path | Content |
-|---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Top-level testbench and the two-port memory model |
-| `model/` | Reference model, throughput enumeration, vector generator |
-| `tests/cases/` | Vectors written by `model/gen_cases.py` |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Synthesis settings and the Tcl stages from floorplan on |
-| `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits, pending items |
-| `doc/` | Specification, interface, design review, verification |
-| `runs/` | Run table, run records and the layout pictures |
+`make signoff` in a clean checkout rebuilds every result from synthesis
+to the GDS, the hand-off views, the full `signoff` run and the own
+checks. Run 009 took 135 minutes at 8 threads
+(`FLOW_THREADS=8`, the default) and about 22 GB of memory at its peak
+in detailed routing. At a fixed thread count the databases repeat
+exactly (runs 008 and 009 gave the same MD5 sums up to the routed
+database). With the locked limits in `../shared/lock/`, the lock check
+compares them; without, it is not applicable.
 
 ## Tools
 
@@ -101,15 +104,36 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 
 | Command | Does |
 |---|---|
-| `.ci/run` | The CI test: `make ci` |
-| `make ci` | Lock, design, bench, mutants and coverage checks, and beside them the flow through placement and stitching with its checks and `signoff --early` |
+| `.ci/run` | The CI test: `make -j4 ci` |
+| `make ci` | Lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its constraint checks in both modes, `signoff --early` on the placed and stitched database, and the floorplan and scan target check |
 | `make bench` | The eleven bench runs through `signoff` |
 | `make model cases` | Throughput enumeration and test vectors |
 | `make place clone stitch image` | Synthesis, floorplan, scan swap, placement, cloning, stitching, picture |
 | `make cts grt route eco finish views picture` | Clock tree, global and detailed route, ECO, fill and GDS, hand-off views, layout picture |
 | `make signoff` | Every stage to GDS and the hand-off views, the full `signoff` run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the own checks |
-| `make backend-checks` | Four-state check, scan shift simulation, target measurement, stage slack table, clone and chain check |
+| `make backend-checks` | Four-state check, scan shift simulation, target measurement, stage slack table, clone and chain check, views check |
+| `python3 tests/formal/prove.py N` | Equivalence proof of surviving mutant N |
+
+CI took 8.0 minutes (477 s) on a clean clone of commit 1c7db60 with an empty HOME
+(`.ci/run`, exit status 0), with a flow run beside it on the same
+machine.
 
 The hand-off views are written to `build/fme/views/`: GDS, LEF, Liberty
 at SS, TT and FF, the netlist, SPEF for each corner, and the SDC of each
-mode.
+mode. `doc/integration.rst` describes them for the chip team.
+
+## Layout of the repository
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | Top-level testbench, the two-port memory model and its read counters |
+| `model/` | Reference model, throughput enumeration, vector generator |
+| `tests/cases/` | Vectors written by `model/gen_cases.py` |
+| `tests/formal/` | Equivalence proofs of the surviving mutants |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Synthesis settings and the Tcl stages from floorplan on |
+| `scripts/` | The project's own checks |
+| `signoff/` | Sign-off configuration, locked limits, pending items |
+| `doc/` | Specification, interface, integration notes, design review, verification |
+| `runs/` | Run table, run records, generated tables and the layout pictures |

@@ -2,9 +2,9 @@
 .. 009-signoff-pass.rst  Sign-off of the 1.6:1 die in one make run
 .. ====================================================================
 
-=================================================================
+==================================================================
 Run 009: the 1.6:1 die, one uninterrupted make run to SIGNOFF PASS
-=================================================================
+==================================================================
 
 1 Run
 =====
@@ -29,16 +29,16 @@ The die is 1.6:1 and the core follows from it, as in run 008. The table
 below compares the outline with run 007, which applied 1.6:1 to the
 core.
 
-===================  =========================  =========================
-Outline              Run 007                    Run 009
-===================  =========================  =========================
-Die                  179.550 x 113.940 um,      181.008 x 113.130 um,
-                     1.5758:1, 20,457.9 um2     1.6000:1, 20,477.4 um2
-Core                 175.230 x 109.620 um,      176.688 x 108.810 um,
-                     1.5985:1, 19,208.7 um2     1.6238:1, 19,225.4 um2
-Starting utilization 55.9%                      55.9%
-Final utilization    59.3%                      59.3%
-===================  =========================  =========================
+======================  =========================  =========================
+Outline                 Run 007                    Run 009
+======================  =========================  =========================
+Die                     179.550 x 113.940 um,      181.008 x 113.130 um,
+                        1.5758:1, 20,457.9 um2     1.6000:1, 20,477.4 um2
+Core                    175.230 x 109.620 um,      176.688 x 108.810 um,
+                        1.5985:1, 19,208.7 um2     1.6238:1, 19,225.4 um2
+Starting utilization    55.9%                      55.9%
+Final utilization       59.3%                      59.3%
+======================  =========================  =========================
 
 The die area goal of the limits (at most 20,500 um2) is met, and the die
 width is off 1.6 times its height by 0.000 um (half a site, 0.027 um, is
@@ -235,7 +235,10 @@ in its clone, at commit 1c7db60 with the ``runs/signoff.csv`` that
    SIGNOFF PASS fme: 29 passed; not applicable: frozen, antenna, rebuilt,
      levels, faults
 
-@@RELEASE2@@
+It ran again at commit 3abb918, which adds this record, the README and
+the generated tables and changes no input of a check, with the same
+verdict: ``SIGNOFF PASS fme: 29 passed``. Release 1.0 is tagged
+``v1.0`` on the commit that completes this record.
 
 9 Not checked and noticed
 =========================

@@ -45,6 +45,7 @@ from a clean checkout of commit 1c7db60 (record in
 The design is **signed off**: run 009 ended `SIGNOFF PASS` with the lock
 check comparing `signoff/fme.limits.toml` with the locked copy beside the
 clone, and its own checks passed. `signoff/pending` is empty.
+
 Release 1.0 is this repository at the tag `v1.0`, with run 009's
 database as the release database. `signoff run signoff/fme.toml
 --release` on that database ended `SIGNOFF PASS fme: 29 passed; not
@@ -74,6 +75,11 @@ read counts, coverage and mutants (all in CI), constraints for both
 modes, every stage of the flow from synthesis to GDS with the ECO
 passes, the hand-off views with the project's own checks, the
 integration notes (`doc/integration.rst`), and the sign-off of run 009.
+
+Run 008, the first full run on the 1.6:1 die, failed sign-off on the
+slew of one net after routing (20 pins at 328 ps against 320); the ECO
+pass now splits such a net, and run 009 is that fix
+(`runs/008-outline-1p6.rst`).
 
 Open: nothing in `signoff/pending`. The four surviving mutants are
 proved equivalent at their module's outputs (`doc/verification.rst`);

@@ -93,11 +93,12 @@ level.
 `make signoff` in a clean checkout rebuilds every result from synthesis
 to the GDS, the hand-off views, the full `signoff` run and the own
 checks. Run 009 took 135 minutes at 8 threads
-(`FLOW_THREADS=8`, the default) and about 22 GB of memory at its peak
-in detailed routing. At a fixed thread count the databases repeat
+(`FLOW_THREADS=8`, the default) and about 23 GB of memory at its peak,
+in the detailed routing of the ECO passes. At a fixed thread count the databases repeat
 exactly (runs 008 and 009 gave the same MD5 sums up to the routed
-database). With the locked limits in `../shared/lock/`, the lock check
-compares them; without, it is not applicable.
+database). With the locked limits in the folder beside the checkout that
+`signoff lock` reads, the lock check compares them; without, it is not
+applicable.
 
 ## Tools
 

@@ -80,19 +80,28 @@ $(FINAL_PNG): $(call stamps,$(FINAL_GDS) flow/scripts/gds_image.py)
 # Hand-off views
 # --------------------------------------------------------------------
 
+VIEW_CORNERS := ss tt ff
+SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fme_shift_$(corner).lib)
+
 VIEW_FILES := $(VIEWS)/fme.lef $(VIEWS)/fme.v $(VIEWS)/fme.gds \
-              $(foreach corner,ss tt ff,$(VIEWS)/fme_$(corner).lib $(VIEWS)/fme_$(corner).spef) \
-              $(VIEWS)/fme_func.sdc $(VIEWS)/fme_shift.sdc
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fme_$(corner).lib $(VIEWS)/fme_$(corner).spef) \
+              $(SHIFT_MODELS) $(VIEWS)/fme_func.sdc $(VIEWS)/fme_shift.sdc
 
 VIEW_INPUTS := $(call stamps,$(FINAL_ODB) $(FINAL_GDS) $(FINAL_SPEF) flow/scripts/views.tcl $(BACKEND_COMMON))
 
 views: $(VIEW_FILES)
 
-# One openroad session for each corner, so that no corner's figures
-# leak into another's model.
+# One openroad session for each mode and corner, so that no corner's
+# figures leak into another's model.
 $(VIEWS)/fme_%.lib $(VIEWS)/fme_%.spef: $(VIEW_INPUTS)
 	mkdir -p $(@D)
 	VIEW=$* $(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+# The shift models read the SPEF that the functional model of the
+# corner extracted.
+$(SHIFT_MODELS): $(VIEWS)/fme_shift_%.lib: $(VIEWS)/fme_%.spef $(VIEW_INPUTS) $(call stamps,constraints/fme_shift.sdc)
+	mkdir -p $(@D)
+	VIEW=shift_$* $(OPENROAD_RUN) flow/scripts/views.tcl > $(@D)/views_shift_$*.log 2>&1 || { tail -20 $(@D)/views_shift_$*.log; exit 1; }
 
 $(VIEWS)/fme_%.sdc: $(VIEW_INPUTS) $(call stamps,constraints/fme_%.sdc)
 	mkdir -p $(@D)

@@ -378,34 +378,37 @@ Signal routing is held to M2 to M7 and clock routing to M4 to M7.
 10 Hand-off views
 =================
 
+10.1 Views
+----------
+
 ``make views`` builds the views into ``build/fme/views/``, and
 ``make signoff`` builds them on its way to the sign-off run. The rules
 are in ``backend.mk``. Each view is written by ``flow/scripts/views.tcl``
 in an OpenROAD process of its own, selected by ``VIEW``, so that no
-corner's figures leak into another's model. A view is rebuilt when the
-content of the final database, GDS or SPEF, of ``views.tcl``,
-``setup.tcl`` or the functional SDC changes. The table below lists the
-views.
+corner's or mode's figures leak into another's model. A view is rebuilt
+when the content of the final database, GDS or SPEF, of ``views.tcl``,
+``setup.tcl`` or the functional SDC changes, and a shift-mode view also
+when the shift SDC changes. The table below lists the views.
 
-======================================  ===========  ==================================================
-File                                    ``VIEW``     Content
-======================================  ===========  ==================================================
-``fme.lef``                             abstract     Abstract with pins and full-outline obstructions
-``fme.v``                               abstract     Netlist without tap and filler cells
-``fme.gds``                             abstract     Copy of the final GDS
-``fme_ss.lib`` and so on                ss, tt, ff   Timing model of the corner
-``fme_ss.spef`` and so on               ss, tt, ff   Parasitics extracted for the corner
-``fme_func.sdc``                        func         Functional constraints, budgets tied to a register pin
-``fme_shift.sdc``                       shift        Shift constraints, budgets tied to a register pin
-======================================  ===========  ==================================================
+====================================  ==================  ==================================================
+File                                  ``VIEW``            Content
+====================================  ==================  ==================================================
+``fme.lef``                           abstract            Abstract with pins and full-outline obstructions
+``fme.v``                             abstract            Netlist without tap and filler cells
+``fme.gds``                           abstract            Copy of the final GDS
+``fme_ss.lib`` and so on              ss, tt, ff          Functional timing model of the corner
+``fme_shift_ss.lib`` and so on        shift_ss and so on  Shift-mode timing model of the corner
+``fme_ss.spef`` and so on             ss, tt, ff          Parasitics extracted for the corner, read by both
+                                                          models of that corner
+``fme_func.sdc``                      func                Functional constraints, budgets tied to a register
+                                                          pin
+``fme_shift.sdc``                     shift               Shift constraints, budgets tied to a register pin
+``fme_model_func_ss.sdc`` and so on   as the model        Copy of the mode's SDC that the model was written
+                                                          from, kept as a record
+====================================  ==================  ==================================================
 
-The Liberty models are written from the functional SDC without its
-``set_driving_cell`` line, because the timing model would otherwise count
-the clock port's driver into every arc. The source latency of both
-clocks is set to 0, since it belongs to the chip. The models therefore
-cover the functional mode. The shift mode is given by ``fme_shift.sdc``
-and was signed off inside the macro. Each SDC view also writes a
-timing report of its mode on the final wiring.
+Each SDC view also writes a timing report of its mode on the final
+wiring.
 
 The timing model declares VDD and VSS as signal inputs, so ``views.tcl``
 rewrites them in each Liberty file as ``pg_pin`` groups with a
@@ -413,12 +416,95 @@ rewrites them in each Liberty file as ``pg_pin`` groups with a
 carry both as ``pg_pin`` groups, with VDD mapped to 0.63 V at SS, 0.70 V
 at TT and 0.77 V at FF.
 
+10.2 Model for each mode
+------------------------
+
+Each mode has a model of its own at each corner. ``write_timing_model``
+characterizes one mode per call, under that mode's case analysis, and
+writes no Liberty mode groups, so one model cannot hold both modes. The
+chip must time each mode with the model in the table below.
+
+=================  ==============  ===============  ==========================  ==========================
+Mode at the chip   ``scan_en``     ``test_mode``    Clocks                      Model
+=================  ==============  ===============  ==========================  ==========================
+Functional         0               0                ``clk`` 889 ps,             ``fme_ss.lib`` and so on
+                                                    ``pclk`` 10 ns
+Scan shift         1               1                Both 10 ns from one source  ``fme_shift_ss.lib`` and
+                                                                                so on
+=================  ==============  ===============  ==========================  ==========================
+
+Both models of a corner share its SPEF. No model covers scan capture
+(``scan_en`` low, ``test_mode`` high), which the macro's own constraints
+do not time either.
+
+The two models differ only where the case analysis differs. In the
+shift model ``rst_n`` and ``presetn`` reach the reset logic of every
+flop through the reset bypass, so their setup arcs are those of that
+path, and ``scan_en`` carries setup and hold arcs to both clocks. In
+the views written from the run 009 database the ``scan_in`` and
+``scan_out`` arcs are the same in both models. ``scan_out[7]`` to
+``scan_out[10]`` are launched by ``pclk``, because those chains end on
+``pclk`` flops behind their lockup latch, and every other scan pin is
+on ``clk``. The split follows the stitching of each run.
+
+``scan_en`` is left free in the shift model, and ``test_mode`` is held
+high. OpenSTA passes no rising edge through an ICG whose SE is held at
+1, so with ``scan_en`` held high the seven memories behind their 14
+clock gates lose their clock. On the run 009 database at SS with
+``scan_en`` held, no memory's ``wen_in`` had a setup check, and the
+shift model written that way gave ``clk`` a ``max_clock_tree_path``
+rise arc of 224.4 ps, against 264.3 ps with ``scan_en`` free.
+``views.tcl`` stops when any clock gate passes no rising edge in either
+mode, so registers behind clock gates cannot drop out of a model
+unnoticed.
+
+10.3 What the models leave to the chip
+--------------------------------------
+
+Each model is written from a copy of its mode's SDC without
+``set_driving_cell`` and ``set_clock_uncertainty``, with the source
+latency of both clocks set to 0. The chip applies its own input
+drivers, clock uncertainty and source latency, and counts none of them
+twice. The copy keeps the timing derates of the SDC, the 10% on the
+memories included.
+
+``write_timing_model`` leaves every derate and the clock uncertainty
+out of the arcs. Functional models written from the run 009 database at
+SS with and without the SDC's derates were identical, as were models
+with and without its clock uncertainty. The arcs are therefore the
+corner's delays without on-chip variation. A top level must derate the
+``fme`` instances as it derates its own cells (5% early and late) to
+time the boundary as the macro's sign-off did.
+
+10.4 View checks
+----------------
+
 ``make check-views``, part of ``make backend-checks``, reads the views
 as the chip reads them. It compares the LEF size with the die of the
 final DEF, the edge and layer of every pin with the port table of the
-interface specification, the supply pins with M9, the Liberty and
-netlist pins with the LEF, and every Liberty setup and clock-to-output
-arc with its port budget.
+interface specification, the supply pins with M9, and the Liberty and
+netlist pins with the LEF. It confirms that each model SDC is its mode's
+SDC less exactly the commands of section 10.3 (and, in shift mode, the
+case analysis on ``scan_en``), so that it holds no clock uncertainty
+and keeps every derate.
+
+Every setup and clock-to-output arc is held to its port budget. An
+input passes when its setup arc plus the latest clock tree arc fits in
+the period less the input budget and less the setup uncertainty. An
+output passes when its clock-to-output arc at 4 fF is no longer than the
+output budget. The functional models are held to the budgets of section
+6.1. The shift models hold every ``scan_in`` and ``scan_out`` pin to
+the shift budget of 2,000 ps at 10 ns with a 25 ps setup uncertainty,
+against whichever clock its arcs name. The table below gives the least
+margins found on the views written from the run 009 database, in ps.
+
+======  ==================  ==================  ===========  ============
+Corner  Functional inputs   Functional outputs  ``scan_in``  ``scan_out``
+======  ==================  ==================  ===========  ============
+SS      +12.4 (``s_src``)   +14.4 (``s_win``)   +7,763.2     +1,624.5
+TT      +122.0 (``res``)    +107.3 (``s_win``)  +7,832.6     +1,727.3
+FF      +178.0 (``res``)    +159.8 (``s_win``)  +7,870.8     +1,786.5
+======  ==================  ==================  ===========  ============
 
 11 Figures that rest on the memory model
 ========================================

@@ -61,24 +61,57 @@ def read_interface(path):
     return ports
 
 
-def read_budgets(limits_path, config_path):
+def clock_figures(entries, mode, clocks, path):
+    periods = {}
+    uncertainties = {}
+    for clock in clocks:
+        entry = next((entry for entry in entries
+                      if mode in entry.get("modes", [mode]) and fnmatch.fnmatchcase(clock, entry["name"])),
+                     None)
+        if entry is None or "period_ns" not in entry or "uncertainty_ns" not in entry:
+            raise ViewError(f"{path}: clock {clock} has no period and uncertainty in {mode} mode")
+        periods[clock] = entry["period_ns"] * 1000.0
+        uncertainties[clock] = entry["uncertainty_ns"][1] * 1000.0
+    return periods, uncertainties
+
+
+def budget_of(entry, name):
+    return (name, entry["input_ns"][1] * 1000.0, entry["output_ns"][1] * 1000.0, entry["load_ff"])
+
+
+def read_budgets(limits_path, config_path, clocks):
     with open(limits_path, "rb") as handle:
         limits = tomllib.load(handle)
     with open(config_path, "rb") as handle:
         config = tomllib.load(handle)
+    clock_entries = (limits.get("timing", {}).get("clock", [])
+                     + config.get("timing", {}).get("clock", []))
+    port_entries = (limits.get("timing", {}).get("port", [])
+                    + config.get("timing", {}).get("port", []))
 
-    # Periods, budgets and loads of the functional mode
-    periods = {}
-    for clock in limits.get("timing", {}).get("clock", []):
-        if "func" in clock.get("modes", []) and clock["name"] != "*":
-            periods[clock["name"]] = clock["period_ns"] * 1000.0
-    budgets = []
-    for port in limits.get("timing", {}).get("port", []):
-        if "func" in port.get("modes", []) and "input_ns" in port:
-            budgets.append((port["name"], port["input_ns"][1] * 1000.0,
-                            port["output_ns"][1] * 1000.0, port["load_ff"]))
-    if not periods or not budgets:
-        raise ViewError(f"{limits_path}: no functional clock periods or port budgets")
+    # Functional mode: the specification's port budgets
+    func = [budget_of(port, port["name"]) for port in limits.get("timing", {}).get("port", [])
+            if "func" in port.get("modes", ["func"]) and "input_ns" in port]
+    if not func:
+        raise ViewError(f"{limits_path}: no functional port budgets")
+
+    # Shift mode: the inserted scan ports, each under the first entry that covers it
+    shift = []
+    scan_ports = [name for inserted in config.get("inserted", []) for name in inserted.get("ports", [])]
+    if not scan_ports:
+        raise ViewError(f"{config_path}: no inserted scan ports")
+    for name in scan_ports:
+        entry = next((port for port in port_entries
+                      if "shift" in port.get("modes", ["shift"]) and "input_ns" in port
+                      and fnmatch.fnmatchcase(name, port["name"])), None)
+        if entry is None:
+            raise ViewError(f"{config_path}: no shift-mode budget covers {name}")
+        shift.append(budget_of(entry, name))
+
+    modes = {}
+    for mode, budgets in (("func", func), ("shift", shift)):
+        periods, uncertainties = clock_figures(clock_entries, mode, clocks, limits_path)
+        modes[mode] = (periods, uncertainties, budgets)
 
     # Unread inputs and constant outputs carry no arc
     exempt = {"input": set(), "output": set()}
@@ -87,7 +120,7 @@ def read_budgets(limits_path, config_path):
             exempt["input"].update(allow["names"])
         elif allow["what"] == "constant_output":
             exempt["output"].update(allow["names"])
-    return periods, budgets, exempt
+    return modes, exempt
 
 
 # ====================================================================
@@ -645,13 +678,18 @@ def arc_worst(model, timings, clock, types, kinds, load=None):
 
 # An input must still meet setup when its data arrive a budget after the
 # clock edge at the latest register, so setup plus that clock latency must
-# fit in the period less the budget.  An output must be valid at the pin
-# within its budget of the clock edge at the clock pin, with no credit for
-# the clock tree inside.  Both hold wherever the top level clocks its own
-# registers between those two points.
-def check_budgets(model, ports, periods, budgets, exempt):
+# fit in the period less the budget and less the setup uncertainty, which
+# the models leave to the chip.  An output must be valid at the pin within
+# its budget of the clock edge at the clock pin, with no credit for the
+# clock tree inside.  Both hold wherever the top level clocks its own
+# registers between those two points.  A port without a clock in the
+# specification (scan) is held to every clock of the mode, since the
+# tester drives both clocks from one source while it shifts.
+def check_budgets(model, ports, figures, exempt):
+    periods, uncertainties, budgets = figures
     problems = []
     margins = {}
+
     # Latest register clock behind each clock pin, by edge
     tree = {}
     for clock in periods:
@@ -674,40 +712,44 @@ def check_budgets(model, ports, periods, budgets, exempt):
             problems.append(f"{name}: {len(matches)} budgets, or not in the specification")
             continue
         pattern, input_budget, output_budget, load_ff = matches[0]
-        clock = ports[name][1]
-        period = periods.get(clock)
-        if period is None:
-            problems.append(f"{name}: clock {clock} has no functional period")
+        clocks = [ports[name][1]] if ports[name][1] else sorted(periods)
+        unknown = [clock for clock in clocks if clock not in periods]
+        if unknown:
+            problems.append(f"{name}: clock {unknown[0]} has no period in this mode")
             continue
 
-        if direction == "input":
-            limit = period - input_budget
-            worst = None
-            for edge in ("rising", "falling"):
-                setup = arc_worst(model, timings, clock, {f"setup_{edge}"},
-                                  {"rise_constraint", "fall_constraint"})
-                if setup is not None:
-                    value = setup + tree[clock, edge]
-                    worst = value if worst is None else max(worst, value)
+        least = None
+        for clock in clocks:
+            if direction == "input":
+                limit = periods[clock] - input_budget - uncertainties[clock]
+                worst = None
+                for edge in ("rising", "falling"):
+                    setup = arc_worst(model, timings, clock, {f"setup_{edge}"},
+                                      {"rise_constraint", "fall_constraint"})
+                    if setup is not None:
+                        value = setup + tree[clock, edge]
+                        worst = value if worst is None else max(worst, value)
+                what = "setup + clock tree"
+            else:
+                limit = output_budget
+                worst = arc_worst(model, timings, clock, {"rising_edge", "falling_edge"},
+                                  {"cell_rise", "cell_fall"}, load_ff / model["cap"])
+                what = f"clock-to-output at {load_ff:g} fF"
             if worst is None:
-                if name not in exempt["input"]:
-                    problems.append(f"{name}: no setup arc to {clock}")
                 continue
-            what = "setup + clock tree"
-        else:
-            limit = output_budget
-            worst = arc_worst(model, timings, clock, {"rising_edge", "falling_edge"},
-                              {"cell_rise", "cell_fall"}, load_ff / model["cap"])
-            if worst is None:
-                if name not in exempt["output"]:
-                    problems.append(f"{name}: no clock-to-output arc from {clock}")
-                continue
-            what = f"clock-to-output at {load_ff:g} fF"
-        if worst > limit:
-            problems.append(f"{name}: {what} {worst:.1f} ps, limit {limit:.1f} ps")
+            if worst > limit:
+                problems.append(f"{name}: {what} from {clock} {worst:.1f} ps, limit {limit:.1f} ps")
+            if least is None or limit - worst < least:
+                least = limit - worst
+
+        if least is None:
+            if name not in exempt[direction]:
+                kind = "setup arc to" if direction == "input" else "clock-to-output arc from"
+                problems.append(f"{name}: no {kind} {' or '.join(clocks)}")
+            continue
         key = (pattern, direction)
-        if key not in margins or limit - worst < margins[key][0]:
-            margins[key] = (limit - worst, name)
+        if key not in margins or least < margins[key][0]:
+            margins[key] = (least, name)
 
     if not margins:
         problems.append("no budgeted port found")
@@ -717,6 +759,67 @@ def check_budgets(model, ports, periods, budgets, exempt):
                    for direction in ("input", "output")]
         summary.append(f"{pattern} {'/'.join(figures)}")
     return problems, f"least margin in/out (ps): {', '.join(summary)}"
+
+
+# ====================================================================
+# Model constraints
+# ====================================================================
+
+# Commands that views.tcl leaves out of each mode's SDC before it writes
+# the models.  Everything else, the derates above all, must be there.
+MODEL_DROPPED = {
+    "func": (r"set_driving_cell\b", r"set_clock_uncertainty\b"),
+    "shift": (r"set_driving_cell\b", r"set_clock_uncertainty\b",
+              r"set_case_analysis 1 \[get_ports scan_en\]$"),
+}
+MODEL_BANNED = {
+    "func": (r"\bset_driving_cell\b", r"\bset_clock_uncertainty\b"),
+    "shift": (r"\bset_driving_cell\b", r"\bset_clock_uncertainty\b",
+              r"\bset_case_analysis\b.*\bscan_en\b"),
+}
+
+
+def sdc_commands(path):
+    commands = []
+    pending = ""
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if not pending and (not line.strip() or line.lstrip().startswith("#")):
+                continue
+            if line.endswith("\\"):
+                pending += line[:-1] + " "
+                continue
+            commands.append(" ".join((pending + line).split()))
+            pending = ""
+    if pending:
+        raise ViewError(f"{path}: ends inside a command")
+    if not commands:
+        raise ViewError(f"{path}: no commands")
+    return commands
+
+
+def check_model_sdc(mode, model_path, source_path):
+    source = sdc_commands(source_path)
+    model = sdc_commands(model_path)
+    problems = []
+    for command in model:
+        for pattern in MODEL_BANNED[mode]:
+            if re.search(pattern, command):
+                problems.append(f"{model_path}: {command}")
+    expected = [command for command in source
+                if not any(re.match(pattern, command) for pattern in MODEL_DROPPED[mode])]
+    if model != expected:
+        index = next((i for i, (left, right) in enumerate(zip(model, expected)) if left != right),
+                     min(len(model), len(expected)))
+        found = model[index] if index < len(model) else "(end)"
+        wanted = expected[index] if index < len(expected) else "(end)"
+        problems.append(f"{model_path}: command {index + 1} is '{found}', "
+                        f"{source_path} less the dropped commands has '{wanted}'")
+    derates = sum(command.startswith("set_timing_derate") for command in model)
+    if not derates:
+        problems.append(f"{model_path}: no set_timing_derate")
+    return problems, derates
 
 
 # ====================================================================
@@ -730,6 +833,7 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--limits", default="signoff/fme.limits.toml")
     parser.add_argument("--config", default="signoff/fme.toml")
+    parser.add_argument("--constraints", default="constraints")
     arguments = parser.parse_args()
     views = arguments.views
 
@@ -743,18 +847,22 @@ def main():
         except Exception as error:
             problems, summary = [f"cannot run: {type(error).__name__}: {error}"], ""
         results.append(not problems)
-        print(f"{'PASS' if not problems else 'FAIL'}  {label:<22} {summary if not problems else problems[0]}")
+        print(f"{'PASS' if not problems else 'FAIL'}  {label:<24} {summary if not problems else problems[0]}")
         for problem in problems[1:12]:
-            print(f"      {'':<22} {problem}")
+            print(f"      {'':<24} {problem}")
         if len(problems) > 12:
-            print(f"      {'':<22} ... {len(problems) - 12} more")
+            print(f"      {'':<24} ... {len(problems) - 12} more")
 
     state = {}
+
+    def interface_clocks():
+        needs("ports")
+        return sorted({clock for _, clock, _ in state["ports"].values() if clock})
 
     def load_inputs():
         problems = []
         readers = (("ports", lambda: read_interface(arguments.interface)),
-                   ("budgets", lambda: read_budgets(arguments.limits, arguments.config)),
+                   ("budgets", lambda: read_budgets(arguments.limits, arguments.config, interface_clocks())),
                    ("lef", lambda: read_lef(f"{views}/fme.lef")))
         for key, reader in readers:
             try:
@@ -765,8 +873,10 @@ def main():
                 problems.append(f"cannot run: {type(error).__name__}: {error}")
         if problems:
             return problems, ""
+        modes = state["budgets"][0]
         return [], (f"{len(state['ports'])} ports in the interface table, "
-                    f"{len(state['budgets'][1])} port budgets, LEF read")
+                    f"{len(modes['func'][2])} functional and {len(modes['shift'][2])} shift port budgets, "
+                    f"LEF read")
 
     def needs(*keys):
         missing = [key for key in keys if key not in state]
@@ -793,15 +903,27 @@ def main():
         needs("lef")
         return check_supplies(state["lef"])
 
-    def liberty_pins(corner):
+    def liberty_pins(name):
         needs("lef")
-        state[corner] = liberty_model(f"{views}/fme_{corner}.lib")
-        return check_liberty_pins(state[corner], state["lef"])
+        state[name] = liberty_model(f"{views}/{name}.lib")
+        return check_liberty_pins(state[name], state["lef"])
 
-    def liberty_budgets(corner):
-        needs(corner, "ports", "budgets")
-        periods, budgets, exempt = state["budgets"]
-        return check_budgets(state[corner], state["ports"], periods, budgets, exempt)
+    def liberty_budgets(name, mode):
+        needs(name, "ports", "budgets")
+        modes, exempt = state["budgets"]
+        return check_budgets(state[name], state["ports"], modes[mode], exempt)
+
+    def model_constraints(mode):
+        problems = []
+        derates = set()
+        for corner in CORNERS:
+            found, count = check_model_sdc(mode, f"{views}/fme_model_{mode}_{corner}.sdc",
+                                           f"{arguments.constraints}/fme_{mode}.sdc")
+            problems += found
+            derates.add(count)
+        free = ", scan_en free" if mode == "shift" else ""
+        return problems, (f"fme_{mode}.sdc less driving cell and uncertainty{free}, "
+                          f"{'/'.join(map(str, sorted(derates)))} derates kept, at {', '.join(CORNERS)}")
 
     def netlist():
         needs("lef")
@@ -815,8 +937,13 @@ def main():
     item("lef pin edges", edges)
     item("lef supply pins", supplies)
     for corner in CORNERS:
-        item(f"liberty {corner} pins", lambda: liberty_pins(corner))
-        item(f"liberty {corner} budgets", lambda: liberty_budgets(corner))
+        item(f"liberty {corner} pins", lambda: liberty_pins(f"fme_{corner}"))
+        item(f"liberty {corner} budgets", lambda: liberty_budgets(f"fme_{corner}", "func"))
+    for corner in CORNERS:
+        item(f"liberty shift {corner} pins", lambda: liberty_pins(f"fme_shift_{corner}"))
+        item(f"liberty shift {corner} budgets", lambda: liberty_budgets(f"fme_shift_{corner}", "shift"))
+    for mode in MODEL_DROPPED:
+        item(f"model sdc {mode}", lambda: model_constraints(mode))
     item("netlist ports", netlist)
 
     failed = results.count(False)

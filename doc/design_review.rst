@@ -136,11 +136,148 @@ or run that covers it. Bench runs are named by their plusargs.
        outputs are cleared one cycle before the logic behind them is
        reset.
      - ``test=core_reset``
+   * - DR-14
+     - The first outline put the core at 1.6:1, so the die that the chip
+       places came out 1.5758:1 (179.550 x 113.940 um).
+     - Misses the outline target
+     - The die is derived at 1.6:1 from the frozen netlist, and the core
+       follows from the margins (section 7.1 of the specification).
+     - ``check_floorplan.tcl`` and ``measure_targets.tcl`` (die ratio),
+       runs 008 and 009
 
-3 Notes
+3 Clock gating review
+=====================
+
+The register clock gating plan of release 1.1 (section 4.5 of the
+specification) was reviewed against the requirements by working concrete
+cases through it: reset, scan shift and capture, enable timing, port
+registers, crossings, power-up, area, power, test and equivalence. The
+table below gives each finding and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 12 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CG-01
+     - The plan enabled each gate by its bank's load condition alone, so a
+       bank with a synchronous reset would not clear while its condition
+       was low.
+     - Lost reset
+     - A gate is enabled by every condition under which its bank loads,
+       its reset included.
+     - ``test=core_reset``, ``test=apb_reset``, ``tests/formal/gating.py``
+   * - CG-02
+     - The plan did not say how chains pass between gated and ungated
+       flops, or from a gated ``clk`` bank to ``pclk`` flops.
+     - Shift failure
+     - Gated flops are stitched like any other flop. The test enable opens
+       every gate in shift, and a lockup latch sits at each change of
+       clock.
+     - ``make scan-sim``, sign-off shift hold
+   * - CG-03
+     - OpenSTA passes no edge through a gate whose test enable is held at
+       1, so a shift timing run with ``scan_en`` held would leave every
+       gated flop untimed.
+     - Untimed paths
+     - One shift SDC holds ``scan_en`` at 1. The flow's shift ECO session
+       lifts that case for its own repair, so the gated banks get their
+       shift hold repair. Sign-off times gated registers with the case
+       held.
+     - Sign-off ``clocks`` (every clock pin in shift), shift hold
+   * - CG-04
+     - An enable that is a deep condition (a counter or cost compare) loses
+       the gate's clock lead and the latch setup.
+     - Setup miss
+     - Enables are timed with propagated clocks from the tree on, and the
+       stage table reports the gates' enables as a row of their own.
+     - ``runs/stage_slack.rst``
+   * - CG-05
+     - Before the tree is built the gate and its flops are clocked
+       ideally, so the placer sees no lead on the enable paths.
+     - Late discovery
+     - Accepted. Repair after the tree runs with propagated clocks, and
+       enable paths are judged at global route before detailed routing.
+     - Tree and global route reports of the release run
+   * - CG-06
+     - Port registers behind a gate (skid buffer and queue entries, result
+       data) could leave the 44 ps band around the mean clock arrival.
+     - Port budget miss
+     - The port skew rule applies to gated port registers as to the rest,
+       and the tree builder balances the gated subtrees.
+     - Sign-off ``clocks`` port skew
+   * - CG-07
+     - Gated APB crossing registers would put the crossing's qualifier on
+       a clock path.
+     - Crossing check failure
+     - The crossing registers are gated by the same launch and
+       acknowledge conditions that loaded them in release 1.0, so their
+       data are held while the synchronized qualifier is high. The
+       crossing check classifies them as qualified crossings.
+     - Sign-off ``crossings``
+   * - CG-08
+     - A gate's latch and an enable built from unreset data are X at
+       power-up, so a gated clock could stay X.
+     - X in simulation
+     - Every enable is a function of reset registers or includes the
+       reset, so every gated clock is known once the reset has run.
+     - ``make xcheck``, sign-off ``gatesim``
+   * - CG-09
+     - The plan's area arithmetic gave 600 to 900 um2 of saving, from
+       which a 19,000 um2 die does not follow.
+     - Unfounded goal
+     - The enable logic was measured at 996.2 um2 on the release 1.0
+       netlist, which predicts a die of about 18,760 um2.
+     - Run 010, release run die area
+   * - CG-10
+     - The plan did not say whether release 1.1 keeps the frozen outline.
+     - Ambiguous freeze
+     - Release 1.1 is a new RTL freeze, and the outline is derived again
+       from its netlist by the rule of section 7.1.
+     - ``check_floorplan.tcl``
+   * - CG-11
+     - Power could not be claimed from the plan, since the added gates and
+       subtrees may cancel the saving.
+     - Unfounded goal
+     - Power is measured by sign-off on the workload at TT, and compared by
+       group and unit with ``scripts/breakdown.py``.
+     - Release run power
+   * - CG-12
+     - The plan did not define a bank whose registers load under several
+       conditions, or arrays with entries under 8 bits.
+     - Ambiguous rule
+     - A bank is enabled by the OR of its load conditions and keeps its
+       data mux. Arrays with entries under 8 bits keep their enables.
+     - ``tests/formal/gating.py``
+   * - CG-13
+     - Registers cloned after placement must stay on their bank's gated
+       clock and on a chain.
+     - Wrong clock, untested copy
+     - A copy takes the clock net of its original.
+     - ``runs/clone_list.rst``
+   * - CG-14
+     - The claim that the gated design takes the same values as release
+       1.0 on every edge was not shown.
+     - Unshown equivalence
+     - Each unit is proved equivalent to its release 1.0 RTL with every
+       gate mapped back to a load enable, and the 1.0 bench runs
+       unchanged.
+     - ``tests/formal/gating.py``, bench
+
+4 Notes
 =======
 
 The following points were raised without a failing case:
+
+* Capture (``scan_en`` low, ``test_mode`` high) has no constraints in
+  the macro, as in release 1.0. The fall of ``scan_en`` at each gate's
+  test enable before the capture edge is left to the tester's timing.
+* Stuck-at faults on the enable logic show in capture only where the
+  fault model knows the gate. No fault simulation was run.
 
 * The memories' Liberty charges 1.3 pJ on every clock edge, so seven
   free-running memories would count about 57 mW. Each memory clock is

@@ -218,22 +218,23 @@ block. The enumeration and its result are kept with the model.
 
 Each unit is one module and one file.
 
-==================  ==========================================================
-Module              Function
-==================  ==========================================================
-``fme``             Top level, memories, reset and clock wrappers
-``fme_loader``      Stream slaves, window and source memory writes, buffers
-``fme_hfilter``     Pass sequencer, window and H-row reads, align mux, horizontal filter
-``fme_vfilter``     Row history, vertical filter and clip
-``fme_cost``        Source read, residual, Hadamard, SATD, rate preload
-``fme_step``        Descriptor queue, search control, rate, comparator, result
-``fme_apb``         APB slave, rate tables, lambda default, crossing
-``fme_skid``        Two-entry skid buffer
-``fme_sram_2p``     Two-port memory wrapper with clock gates
-``fme_clock_gate``  Integrated clock gate
-``fme_sync``        Two-flop synchronizer
-``fme_reset_sync``  Reset synchronizer with test bypass
-==================  ==========================================================
+=====================  ==========================================================
+Module                 Function
+=====================  ==========================================================
+``fme``                Top level, memories, reset and clock wrappers
+``fme_loader``         Stream slaves, window and source memory writes, buffers
+``fme_hfilter``        Pass sequencer, window and H-row reads, align mux, horizontal filter
+``fme_vfilter``        Row history, vertical filter and clip
+``fme_cost``           Source read, residual, Hadamard, SATD, rate preload
+``fme_step``           Descriptor queue, search control, rate, comparator, result
+``fme_apb``            APB slave, rate tables, lambda default, crossing
+``fme_skid``           Two-entry skid buffer
+``fme_sram_2p``        Two-port memory wrapper with clock gates
+``fme_clock_gate``     Memory clock gate (ICGx8DC)
+``fme_register_gate``  Register bank clock gate (ICGx4)
+``fme_sync``           Two-flop synchronizer
+``fme_reset_sync``     Reset synchronizer with test bypass
+=====================  ==========================================================
 
 4.2 Memories
 ------------
@@ -342,6 +343,87 @@ lane and are cloned after placement.
 rules out one lane, since the walk alone then takes 15 cycles. Four
 lanes would double the filter, history and cost datapath to about
 80,000 cells.
+
+The size of the macro follows from two lanes. The row history holds 56
+lane-group entries of 32 bits (1,792 flops), the vertical and
+horizontal half products 660 and 448, and the Hadamard rows 624, so the
+filters and the cost stage hold about 8,100 flops in all. Their logic,
+chiefly the multiplies, adders and the align mux, is about 3,800 um2.
+The table below gives the synthesized size of both releases, from the
+synthesis reports and the area breakdown of run 010.
+
+=======  ======  =====  ==========  ==========================================
+Release  Cells   Flops  Area (um2)  Note
+=======  ======  =====  ==========  ==========================================
+1.0      66,543  8,082  10,117.2    Enable mux at each of 7,100 flops
+1.1      54,031  8,074  8,969.1     127 bank clock gates in place of the muxes
+=======  ======  =====  ==========  ==========================================
+
+Placement adds clock tree, repair and hold buffers and the scan flops'
+extra area. Release 1.0 placed 70,008 cells. The first estimate of
+about 50,000 cells (10,000 scan flops and 40,000 other cells) is
+superseded by these figures.
+
+4.5 Register clock gating
+-------------------------
+
+ASAP7 has no flop with an enable, so a register that holds its value
+would need a feedback mux in front of its D pin. From release 1.1 the
+clock of each such register bank is gated instead, and a gated flop
+loads on every edge of its gated clock. Function, cycle timing, clock
+and every target are those of release 1.0.
+
+A bank is a group of registers of one unit that load under the same
+conditions. Its gate, an ``fme_register_gate`` (ICGx4_ASAP7_75t_R), is
+enabled by the OR of every condition under which the bank loads, the
+synchronous reset included for a bank that has one, and a data mux
+remains where the bank loads different values under different
+conditions. The gated design therefore takes the same value as release
+1.0 in every register on every edge. Banks of fewer than 8 flops keep
+their enable, because a gate and the root of its subtree cost more than
+their muxes. Arrays (queue, skid buffer, cost and rate tables) are gated
+per entry with the entry's write. The APB slave's banks are gated on
+``pclk``, the rest on ``clk``.
+
+The table below gives the gates of the frozen RTL by unit, from a Yosys
+census of the RTL (``proc``, ``flatten``, ``opt``, ``memory``).
+
+=======  ======  =====  ===========  ==================================================
+Unit     Flops   Gated  With enable  Gates
+=======  ======  =====  ===========  ==================================================
+vfilter  2,735   2,701  0            5, among them 1,792 history flops on ``valid_s05_q``
+step     2,099   1,321  26           31, with 17 for the cost table
+hfilter  1,411   1,268  18           10
+cost     1,088   1,064  0            8
+apb      628     608    8            69, with 64 for the rate tables
+loader   268     212    40           4 for the skid buffer entries
+Total    8,235   7,174  92           127 bank gates, and 14 memory gates
+=======  ======  =====  ===========  ==================================================
+
+The 969 flops neither gated nor enabled load on every edge. Every unit
+is proved equivalent to its release 1.0 RTL with each gate mapped back
+to a load enable (``tests/formal/gating.py``).
+
+The enables of the pipeline banks are the valid flags of the previous
+stage, which now drive one gate pin each instead of every flop's mux.
+The enable must settle before the rising edge at the gate's CLK pin,
+which runs ahead of its flops' clock by the gate's delay and the
+subtree below it. The enable paths are timed with propagated clocks
+from the clock tree on, and the stage table of the sign-off run gives
+them a row of their own.
+
+Each gate's test enable is ``scan_en``, as for the memory gates. In the
+``shift`` mode every gate is open and every gated flop is on a scan
+chain like any other flop. In capture each gate follows its functional
+enable. OpenSTA passes no clock edge through a gate whose test enable
+is held at 1 by case analysis. The flow's shift-mode repair therefore
+lifts the case on ``scan_en`` in its own session, while the shift SDC
+and sign-off hold it at 1.
+
+Run 010 measured the enable logic of the release 1.0 netlist at
+996.2 um2 and predicted a die of about 18,760 um2 with one ICGx4 per
+bank. The goal of release 1.1 is a die of at most 19,000 um2 and a
+power on the workload at TT of at most 51.3 mW, the release 1.0 figure.
 
 5 Clocks and resets
 ===================
@@ -523,6 +605,12 @@ leaf, so a memory is clocked one gate delay after the registers around
 it, and the enable path into the gate has a full cycle. Each memory clock
 pin is 25 fF, which an ICGx8DC drives within the clock slew limit of
 60 ps at TT. ``pclk`` has a small tree of its own.
+
+The register bank gates of section 4.5 stay on the clock while the tree
+is built. The tree builder takes each gate's CLK pin as a sink of the
+root tree, builds the subtree of its bank below it and balances the
+gated subtrees against the ungated registers. Port registers behind a
+gate are held to the same band around the mean arrival as the rest.
 
 Port budgets count from the mean clock arrival at the registers. Every
 register on a port path must lie within 44 ps (5% of the period) of that

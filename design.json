@@ -3,6 +3,7 @@
   "files": [
     "rtl/fme_pkg.sv",
     "rtl/fme_clock_gate.sv",
+    "rtl/fme_register_gate.sv",
     "rtl/fme_sync.sv",
     "rtl/fme_reset_sync.sv",
     "rtl/fme_skid.sv",

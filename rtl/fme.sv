@@ -163,6 +163,7 @@ module fme (
 
   fme_loader u_loader (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port_rst      (port_rst),
     .rst           (rst),
     .s_win_tvalid  (s_win_tvalid),
@@ -192,6 +193,7 @@ module fme (
 
   fme_step u_step (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .port_rst            (port_rst),
     .rst                 (rst),
     .desc_valid          (desc_valid),
@@ -232,6 +234,7 @@ module fme (
 
   fme_apb u_apb (
     .pclk                (pclk),
+    .scan_en             (scan_en),
     .pport_rst           (apb_port_rst),
     .prst                (apb_rst),
     .apb_psel            (apb_psel),
@@ -261,6 +264,7 @@ module fme (
 
   fme_hfilter u_hfilter (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
@@ -300,6 +304,7 @@ module fme (
 
   fme_vfilter u_vfilter (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .hout_valid    (hout_valid),
     .hout_paired   (hout_paired),
@@ -328,6 +333,7 @@ module fme (
 
   fme_cost u_cost (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .ahead_valid   (ahead_valid),
     .ahead_row     (ahead_row),

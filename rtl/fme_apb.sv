@@ -4,6 +4,7 @@
 
 module fme_apb (
   input  logic         pclk,
+  input  logic         scan_en,
   input  logic         pport_rst,
   input  logic         prst,
 
@@ -127,12 +128,20 @@ module fme_apb (
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (launch) begin
-      hold_word_q  <= apb_paddr[8:2];
-      hold_data_q  <= apb_pwdata;
-      hold_write_q <= apb_pwrite;
-    end
+  // Held access
+  logic hold_clk;
+
+  fme_register_gate u_hold_gate (
+    .clk         (pclk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_word_q  <= apb_paddr[8:2];
+    hold_data_q  <= apb_pwdata;
+    hold_write_q <= apb_pwrite;
   end
 
   // Response
@@ -152,10 +161,19 @@ module fme_apb (
     end
   end
 
-  always_ff @(posedge pclk) begin
+  logic bus_read_clk;
+
+  fme_register_gate u_bus_read_gate (
+    .clk         (pclk),
+    .enable      (refuse | ((apb_state_q == APB_REQUEST) & ack_sync & ~hold_write_q)),
+    .test_enable (scan_en),
+    .gated_clk   (bus_read_clk)
+  );
+
+  always_ff @(posedge bus_read_clk) begin
     if (refuse) begin
       prdata_q <= 32'd0;
-    end else if (apb_state_q == APB_REQUEST && ack_sync && !hold_write_q) begin
+    end else begin
       prdata_q <= core_rdata_q;
     end
   end
@@ -205,12 +223,19 @@ module fme_apb (
   end
 
   // Copy of the held access
-  always_ff @(posedge clk) begin
-    if (core_state_q == CORE_IDLE && request_sync && !request_seen_q) begin
-      word_q  <= hold_word_q;
-      data_q  <= hold_data_q;
-      write_q <= hold_write_q;
-    end
+  logic access_clk;
+
+  fme_register_gate u_access_gate (
+    .clk         (clk),
+    .enable      ((core_state_q == CORE_IDLE) & request_sync & ~request_seen_q),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    word_q  <= hold_word_q;
+    data_q  <= hold_data_q;
+    write_q <= hold_write_q;
   end
 
   assign table_write = write_q & (word_q != WORD_STATUS);
@@ -256,18 +281,48 @@ module fme_apb (
   assign table_write_pending = (core_state_q == CORE_WAIT);
 
   // Tables, applied only on a grant
-  always_ff @(posedge clk) begin
-    if (core_state_q == CORE_WAIT && table_write_grant) begin
-      if (word_q[6] == 1'b0 && word_q[5] == 1'b0) begin
-        rate_row_q[word_q[4:0]] <= data_q[7:0];
-      end
-      if (word_q[6] == 1'b0 && word_q[5] == 1'b1) begin
-        rate_col_q[word_q[4:0]] <= data_q[7:0];
-      end
-      if (word_q == WORD_LAMBDA) begin
-        lambda_q <= data_q[15:0];
-      end
+  logic        table_apply;
+  logic [31:0] rate_row_clk;
+  logic [31:0] rate_col_clk;
+  logic        lambda_clk;
+
+  assign table_apply = (core_state_q == CORE_WAIT) & table_write_grant;
+
+  for (genvar entry = 0; entry < 32; entry++) begin : g_rate
+    fme_register_gate u_rate_row_gate (
+      .clk         (clk),
+      .enable      (table_apply & (word_q == {2'b00, 5'(entry)})),
+      .test_enable (scan_en),
+      .gated_clk   (rate_row_clk[entry])
+    );
+
+    fme_register_gate u_rate_col_gate (
+      .clk         (clk),
+      .enable      (table_apply & (word_q == {2'b01, 5'(entry)})),
+      .test_enable (scan_en),
+      .gated_clk   (rate_col_clk[entry])
+    );
+
+    // A concatenation on the left keeps Yosys from inferring a memory,
+    // which memory_map cannot build with one clock per entry.
+    always_ff @(posedge rate_row_clk[entry]) begin
+      {rate_row_q[entry]} <= data_q[7:0];
     end
+
+    always_ff @(posedge rate_col_clk[entry]) begin
+      {rate_col_q[entry]} <= data_q[7:0];
+    end
+  end
+
+  fme_register_gate u_lambda_gate (
+    .clk         (clk),
+    .enable      (table_apply & (word_q == WORD_LAMBDA)),
+    .test_enable (scan_en),
+    .gated_clk   (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk) begin
+    lambda_q <= data_q[15:0];
   end
 
   // Sticky status bits, an event wins over a clear in the same cycle
@@ -298,10 +353,17 @@ module fme_apb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_state_q == CORE_EXECUTE) begin
-      core_rdata_q <= read_value;
-    end
+  logic core_read_clk;
+
+  fme_register_gate u_core_read_gate (
+    .clk         (clk),
+    .enable      (core_state_q == CORE_EXECUTE),
+    .test_enable (scan_en),
+    .gated_clk   (core_read_clk)
+  );
+
+  always_ff @(posedge core_read_clk) begin
+    core_rdata_q <= read_value;
   end
 
   // Tables to the step controller

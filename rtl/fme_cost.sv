@@ -4,6 +4,7 @@
 
 module fme_cost (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   input  logic         ahead_valid,
@@ -64,6 +65,9 @@ module fme_cost (
   logic [2:0]              group_s09_q;
   logic [43:0]             res_s09_q;
   logic [16:0]             rate_s09_q;
+  logic                    residual_even_clk;
+  logic                    residual_odd_clk;
+  logic                    rate_clk;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -83,14 +87,39 @@ module fme_cost (
     last_s09_q  <= pred_last;
     row_s09_q   <= pred_row;
     group_s09_q <= pred_group;
-    if (pred_valid) begin
-      if (pred_group[0])
-        res_s09_q[43:22] <= residual;
-      else
-        res_s09_q[21:0] <= residual;
-    end
-    if (pred_valid && pred_first)
-      rate_s09_q <= pred_rate;
+  end
+
+  fme_register_gate u_residual_even_gate (
+    .clk         (clk),
+    .enable      (pred_valid & ~pred_group[0]),
+    .test_enable (scan_en),
+    .gated_clk   (residual_even_clk)
+  );
+
+  fme_register_gate u_residual_odd_gate (
+    .clk         (clk),
+    .enable      (pred_valid & pred_group[0]),
+    .test_enable (scan_en),
+    .gated_clk   (residual_odd_clk)
+  );
+
+  fme_register_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (pred_valid & pred_first),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge residual_even_clk) begin
+    res_s09_q[21:0] <= residual;
+  end
+
+  always_ff @(posedge residual_odd_clk) begin
+    res_s09_q[43:22] <= residual;
+  end
+
+  always_ff @(posedge rate_clk) begin
+    rate_s09_q <= pred_rate;
   end
 
   // ==================================================================
@@ -105,6 +134,7 @@ module fme_cost (
   logic [3:0]        row_s10_q;
   logic [1:0]        column_s10_q;
   logic [51:0]       row_coef_s10_q;
+  logic              row_coef_clk;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -124,10 +154,18 @@ module fme_cost (
     last_s10_q   <= last_s09_q;
     row_s10_q    <= row_s09_q;
     column_s10_q <= group_s09_q[2:1];
-    if (valid_s09_q && group_s09_q[0]) begin
-      for (int n = 0; n < 4; n++) begin
-        row_coef_s10_q[13*n +: 13] <= row_out[15*n +: 13];
-      end
+  end
+
+  fme_register_gate u_row_coef_gate (
+    .clk         (clk),
+    .enable      (valid_s09_q & group_s09_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (row_coef_clk)
+  );
+
+  always_ff @(posedge row_coef_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      row_coef_s10_q[13*n +: 13] <= row_out[15*n +: 13];
     end
   end
 
@@ -146,12 +184,20 @@ module fme_cost (
   logic                    last_s11_q;
   logic [239:0]            column_out;
   logic [239:0]            coef_s11_q;
+  logic                    block_clk;
+  logic                    coef_clk;
 
   assign block_end = valid_s10_q & (row_s10_q[1:0] == 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (valid_s10_q)
-      block_rows_q <= {block_rows_q[11*52-1:0], row_coef_s10_q};
+  fme_register_gate u_block_gate (
+    .clk         (clk),
+    .enable      (valid_s10_q),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_rows_q <= {block_rows_q[11*52-1:0], row_coef_s10_q};
   end
 
   always_comb begin
@@ -174,8 +220,17 @@ module fme_cost (
   always_ff @(posedge clk) begin
     first_s11_q <= (row_s10_q[3:2] == 2'd0) && (column_s10_q == 2'd0);
     last_s11_q  <= last_s10_q;
-    if (block_end)
-      coef_s11_q <= column_out;
+  end
+
+  fme_register_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (block_end),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    coef_s11_q <= column_out;
   end
 
   // ==================================================================
@@ -190,6 +245,7 @@ module fme_cost (
   logic              first_s12_q;
   logic              last_s12_q;
   logic [63:0]       partial_s12_q;
+  logic              partial_clk;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -212,8 +268,17 @@ module fme_cost (
   always_ff @(posedge clk) begin
     first_s12_q <= first_s11_q;
     last_s12_q  <= last_s11_q;
-    if (valid_s11_q)
-      partial_s12_q <= partial;
+  end
+
+  fme_register_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (valid_s11_q),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_s12_q <= partial;
   end
 
   // ==================================================================
@@ -223,6 +288,7 @@ module fme_cost (
   logic [17:0]  block_satd;
   logic [22:0]  cost_s13_q;
   logic         cost_valid_s13_q;
+  logic         cost_clk;
 
   assign block_satd = 18'(partial_s12_q[15:0]) + 18'(partial_s12_q[31:16])
                     + 18'(partial_s12_q[47:32]) + 18'(partial_s12_q[63:48]);
@@ -230,13 +296,18 @@ module fme_cost (
   // The rate copy was taken with the first output lane group and is
   // still current here, because the next candidate reaches s09 at
   // least 128 cycles later.
-  always_ff @(posedge clk) begin
-    if (valid_s12_q) begin
-      if (first_s12_q)
-        cost_s13_q <= 23'(rate_s09_q) + 23'(block_satd);
-      else
-        cost_s13_q <= cost_s13_q + 23'(block_satd);
-    end
+  fme_register_gate u_cost_gate (
+    .clk         (clk),
+    .enable      (valid_s12_q),
+    .test_enable (scan_en),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    if (first_s12_q)
+      cost_s13_q <= 23'(rate_s09_q) + 23'(block_satd);
+    else
+      cost_s13_q <= cost_s13_q + 23'(block_satd);
   end
 
   always_ff @(posedge clk) begin

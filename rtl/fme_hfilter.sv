@@ -4,6 +4,7 @@
 
 module fme_hfilter (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   input  logic         cmd_valid,
@@ -78,6 +79,8 @@ module fme_hfilter (
   logic [8*TAPS-1:0]          pass_hcoef_q;
   logic [8*TAPS-1:0]          pass_vcoef_q;
   logic [16:0]                pass_rate_q;
+  logic                       row_clk;
+  logic                       pass_clk;
 
   logic                       paired;
   logic                       row_end;
@@ -94,39 +97,60 @@ module fme_hfilter (
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q  <= 1'b0;
-      row_q   <= '0;
-      index_q <= '0;
       group_q <= '0;
     end else if (accept) begin
       busy_q  <= 1'b1;
-      row_q   <= '0;
-      index_q <= cmd_row_first;
       group_q <= '0;
     end else if (pass_end) begin
       busy_q  <= 1'b0;
     end else if (busy_q && row_end) begin
-      row_q   <= row_q + 5'd1;
-      index_q <= index_q + 5'd1;
       group_q <= '0;
     end else if (busy_q) begin
       group_q <= group_q + (paired ? 3'd2 : 3'd1);
     end
   end
 
+  // Row counters
+  fme_register_gate u_row_gate (
+    .clk         (clk),
+    .enable      (rst | accept | (busy_q & row_end & ~pass_end)),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (rst) begin
+      row_q   <= '0;
+      index_q <= '0;
+    end else if (accept) begin
+      row_q   <= '0;
+      index_q <= cmd_row_first;
+    end else begin
+      row_q   <= row_q + 5'd1;
+      index_q <= index_q + 5'd1;
+    end
+  end
+
+  // Pass registers
+  fme_register_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
   // Coefficients are even, so they are kept halved in 8 bits
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      pass_win_buf_q   <= cmd_win_buf;
-      pass_src_buf_q   <= cmd_src_buf;
-      pass_hrow_q      <= cmd_from_hrow;
-      pass_hrow_sel_q  <= cmd_hrow_sel;
-      pass_short_q     <= cmd_short;
-      pass_col_first_q <= cmd_col_first;
-      pass_rate_q      <= cmd_rate;
-      for (int t = 0; t < TAPS; t++) begin
-        pass_hcoef_q[8*t +: 8] <= cmd_hcoef[9*t+1 +: 8];
-        pass_vcoef_q[8*t +: 8] <= cmd_vcoef[9*t+1 +: 8];
-      end
+  always_ff @(posedge pass_clk) begin
+    pass_win_buf_q   <= cmd_win_buf;
+    pass_src_buf_q   <= cmd_src_buf;
+    pass_hrow_q      <= cmd_from_hrow;
+    pass_hrow_sel_q  <= cmd_hrow_sel;
+    pass_short_q     <= cmd_short;
+    pass_col_first_q <= cmd_col_first;
+    pass_rate_q      <= cmd_rate;
+    for (int t = 0; t < TAPS; t++) begin
+      pass_hcoef_q[8*t +: 8] <= cmd_hcoef[9*t+1 +: 8];
+      pass_vcoef_q[8*t +: 8] <= cmd_vcoef[9*t+1 +: 8];
     end
   end
 
@@ -224,10 +248,20 @@ module fme_hfilter (
 
   logic [239:0]     row_s01_q;
   logic             col_first_s01_q;
+  logic             window_clk;
+
+  fme_register_gate u_window_gate (
+    .clk         (clk),
+    .enable      (valid_s00_q & ~tag_s00_q.hrow & (tag_s00_q.group == 3'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    row_s01_q <= {win_rd_data[251:192], win_rd_data[187:128], win_rd_data[123:64], win_rd_data[59:0]};
+  end
 
   always_ff @(posedge clk) begin
-    if (valid_s00_q && !tag_s00_q.hrow && tag_s00_q.group == 3'd0)
-      row_s01_q <= {win_rd_data[251:192], win_rd_data[187:128], win_rd_data[123:64], win_rd_data[59:0]};
     if (valid_s00_q && tag_s00_q.first)
       col_first_s01_q <= pass_col_first_q;
   end
@@ -242,11 +276,29 @@ module fme_hfilter (
 
   assign offset = {tag_s01_q.group, 1'b0} + {3'b000, col_first_s01_q};
 
-  always_ff @(posedge clk) begin
-    if (valid_s01_q && !tag_s01_q.hrow)
-      align_s02_q <= row_s01_q[10*offset +: 10*TAPS+10];
-    if (valid_s01_q && tag_s01_q.first)
-      hcoef_s02_q <= pass_hcoef_q;
+  logic                 align_clk;
+  logic                 hcoef_clk;
+
+  fme_register_gate u_align_gate (
+    .clk         (clk),
+    .enable      (valid_s01_q & ~tag_s01_q.hrow),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk)
+  );
+
+  fme_register_gate u_hcoef_gate (
+    .clk         (clk),
+    .enable      (valid_s01_q & tag_s01_q.first),
+    .test_enable (scan_en),
+    .gated_clk   (hcoef_clk)
+  );
+
+  always_ff @(posedge align_clk) begin
+    align_s02_q <= row_s01_q[10*offset +: 10*TAPS+10];
+  end
+
+  always_ff @(posedge hcoef_clk) begin
+    hcoef_s02_q <= pass_hcoef_q;
   end
 
   // The H-row read goes out four cycles after issue, so the word reaches
@@ -280,16 +332,22 @@ module fme_hfilter (
   // signed high nibble, so a product is two 10x4 multiplies.
   logic [14*LANES*TAPS-1:0] hprod_low_s03_q;
   logic [14*LANES*TAPS-1:0] hprod_high_s03_q;
+  logic                     hprod_clk;
 
-  always_ff @(posedge clk) begin
-    if (valid_s02_q && !tag_s02_q.hrow) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int t = 0; t < TAPS; t++) begin
-          hprod_low_s03_q[14*(TAPS*lane + t) +: 14]  <= 14'(align_s02_q[10*(lane + t) +: 10])
-                                                      * 14'(hcoef_s02_q[8*t +: 4]);
-          hprod_high_s03_q[14*(TAPS*lane + t) +: 14] <= $signed({1'b0, align_s02_q[10*(lane + t) +: 10]})
-                                                      * $signed(hcoef_s02_q[8*t+4 +: 4]);
-        end
+  fme_register_gate u_hprod_gate (
+    .clk         (clk),
+    .enable      (valid_s02_q & ~tag_s02_q.hrow),
+    .test_enable (scan_en),
+    .gated_clk   (hprod_clk)
+  );
+
+  always_ff @(posedge hprod_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int t = 0; t < TAPS; t++) begin
+        hprod_low_s03_q[14*(TAPS*lane + t) +: 14]  <= 14'(align_s02_q[10*(lane + t) +: 10])
+                                                    * 14'(hcoef_s02_q[8*t +: 4]);
+        hprod_high_s03_q[14*(TAPS*lane + t) +: 14] <= $signed({1'b0, align_s02_q[10*(lane + t) +: 10]})
+                                                    * $signed(hcoef_s02_q[8*t+4 +: 4]);
       end
     end
   end
@@ -301,6 +359,7 @@ module fme_hfilter (
   logic [18:0]              hproduct[2];
   logic [19*LANES*4-1:0]    hpair;
   logic [19*LANES*4-1:0]    hpair_s04_q;
+  logic                     hpair_clk;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -314,9 +373,15 @@ module fme_hfilter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_s03_q && !tag_s03_q.hrow)
-      hpair_s04_q <= hpair;
+  fme_register_gate u_hpair_gate (
+    .clk         (clk),
+    .enable      (valid_s03_q & ~tag_s03_q.hrow),
+    .test_enable (scan_en),
+    .gated_clk   (hpair_clk)
+  );
+
+  always_ff @(posedge hpair_clk) begin
+    hpair_s04_q <= hpair;
   end
 
   // ==================================================================
@@ -332,6 +397,9 @@ module fme_hfilter (
   logic [8*TAPS-1:0]        vcoef_s05_q;
   logic                     src_buf_s05_q;
   logic [16:0]              rate_s05_q;
+  logic                     hsum_low_clk;
+  logic                     hsum_high_clk;
+  logic                     vcoef_clk;
 
   // Halved products, so Round2 by 3 becomes Round2 by 2
   always_comb begin
@@ -347,18 +415,41 @@ module fme_hfilter (
   assign hrow_read_s04 = valid_s04_q & tag_s04_q.hrow & (tag_s04_q.paired | ~tag_s04_q.group[0]);
   assign hrow_word     = tag_s04_q.sel ? hrow_rd_data[127:64] : hrow_rd_data[63:0];
 
-  always_ff @(posedge clk) begin
-    if (valid_s04_q && !tag_s04_q.hrow)
-      hsum_s05_q[31:0] <= hround;
-    else if (hrow_read_s04)
-      hsum_s05_q[31:0] <= hrow_word[31:0];
-    if (hrow_read_s04)
-      hsum_s05_q[63:32] <= hrow_word[63:32];
-    if (valid_s04_q && tag_s04_q.first) begin
-      vcoef_s05_q   <= pass_vcoef_q;
-      src_buf_s05_q <= pass_src_buf_q;
-      rate_s05_q    <= pass_rate_q;
-    end
+  fme_register_gate u_hsum_low_gate (
+    .clk         (clk),
+    .enable      ((valid_s04_q & ~tag_s04_q.hrow) | hrow_read_s04),
+    .test_enable (scan_en),
+    .gated_clk   (hsum_low_clk)
+  );
+
+  fme_register_gate u_hsum_high_gate (
+    .clk         (clk),
+    .enable      (hrow_read_s04),
+    .test_enable (scan_en),
+    .gated_clk   (hsum_high_clk)
+  );
+
+  fme_register_gate u_vcoef_gate (
+    .clk         (clk),
+    .enable      (valid_s04_q & tag_s04_q.first),
+    .test_enable (scan_en),
+    .gated_clk   (vcoef_clk)
+  );
+
+  // The gate passes an H-row lane group only when it is read, so the
+  // H-row flag alone selects between the filter sum and the read word.
+  always_ff @(posedge hsum_low_clk) begin
+    hsum_s05_q[31:0] <= tag_s04_q.hrow ? hrow_word[31:0] : hround;
+  end
+
+  always_ff @(posedge hsum_high_clk) begin
+    hsum_s05_q[63:32] <= hrow_word[63:32];
+  end
+
+  always_ff @(posedge vcoef_clk) begin
+    vcoef_s05_q   <= pass_vcoef_q;
+    src_buf_s05_q <= pass_src_buf_q;
+    rate_s05_q    <= pass_rate_q;
   end
 
   // H-row write

@@ -4,6 +4,7 @@
 
 module fme_loader (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        port_rst,
   input  logic        rst,
 
@@ -65,6 +66,7 @@ module fme_loader (
     .WIDTH (65)
   ) u_win_skid (
     .clk       (clk),
+    .scan_en   (scan_en),
     .port_rst  (port_rst),
     .rst       (rst),
     .in_valid  (s_win_tvalid),
@@ -204,6 +206,7 @@ module fme_loader (
     .WIDTH (41)
   ) u_src_skid (
     .clk       (clk),
+    .scan_en   (scan_en),
     .port_rst  (port_rst),
     .rst       (rst),
     .in_valid  (s_src_tvalid),

@@ -6,6 +6,7 @@ module fme_skid #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             port_rst,
   input  logic             rst,
 
@@ -27,15 +28,29 @@ module fme_skid #(
   logic             push;
   logic             pop;
   logic [1:0]       count_next;
+  logic [1:0]       entry_write;
+  logic [1:0]       entry_clk;
 
   assign push       = in_valid & ready_q;
   assign pop        = out_ready & (count_q != 2'd0);
   assign count_next = count_q + 2'(push) - 2'(pop);
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_q[write_ptr_q] <= in_data;
+  assign entry_write[0] = push & ~write_ptr_q;
+  assign entry_write[1] = push &  write_ptr_q;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    fme_register_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    // A concatenation on the left keeps Yosys from inferring a memory,
+    // which memory_map cannot build with one clock per entry.
+    always_ff @(posedge entry_clk[entry]) begin
+      {entry_q[entry]} <= in_data;
     end
   end
 

@@ -6,6 +6,7 @@ module fme_step
   import fme_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         port_rst,
   input  logic         rst,
 
@@ -105,6 +106,7 @@ module fme_step
     .WIDTH (DESC_WIDTH)
   ) u_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .port_rst  (port_rst),
     .rst       (rst),
     .in_valid  (desc_valid),
@@ -196,24 +198,30 @@ module fme_step
   logic        cur_src_buf;
   logic        malformed_q;
   logic        desc_event_q;
+  logic        current_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      cur_mv_col   <= head_mv_col;
-      cur_mv_row   <= head_mv_row;
-      cur_p_col[0] <= head_p_col[0];
-      cur_p_col[1] <= head_p_col[1];
-      cur_p_row[0] <= head_p_row[0];
-      cur_p_row[1] <= head_p_row[1];
-      cur_filt_x   <= head_filt_x;
-      cur_filt_y   <= head_filt_y;
-      cur_lambda   <= head_use_default ? lambda_default : head_lambda;
-      cur_tag      <= head_tag;
-      cur_win_buf  <= win_buf;
-      cur_src_buf  <= src_buf;
-      malformed_q  <= head_malformed;
-      desc_event_q <= head_desc_bad;
-    end
+  fme_register_gate u_current_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    cur_mv_col   <= head_mv_col;
+    cur_mv_row   <= head_mv_row;
+    cur_p_col[0] <= head_p_col[0];
+    cur_p_col[1] <= head_p_col[1];
+    cur_p_row[0] <= head_p_row[0];
+    cur_p_row[1] <= head_p_row[1];
+    cur_filt_x   <= head_filt_x;
+    cur_filt_y   <= head_filt_y;
+    cur_lambda   <= head_use_default ? lambda_default : head_lambda;
+    cur_tag      <= head_tag;
+    cur_win_buf  <= win_buf;
+    cur_src_buf  <= src_buf;
+    malformed_q  <= head_malformed;
+    desc_event_q <= head_desc_bad;
   end
 
   // Integer vectors are multiples of 8 inside the limit, so only an
@@ -343,11 +351,24 @@ module fme_step
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 4; unit++) begin
       index_i_q[unit] <= unit_index[unit];
-      if (head_a_q && !head_changed) begin
-        head_index_q[unit] <= unit_index[unit];
-      end
     end
     offset_i_q <= offset_a_q;
+  end
+
+  // Head indices
+  logic head_index_clk;
+
+  fme_register_gate u_head_index_gate (
+    .clk         (clk),
+    .enable      (head_a_q & ~head_changed),
+    .test_enable (scan_en),
+    .gated_clk   (head_index_clk)
+  );
+
+  always_ff @(posedge head_index_clk) begin
+    for (int unit = 0; unit < 4; unit++) begin
+      head_index_q[unit] <= unit_index[unit];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -386,10 +407,27 @@ module fme_step
   // in one idle cycle is seen by a block started in the next.
   always_ff @(posedge clk) begin
     center_bits_q <= (center_sum[1] < center_sum[0]) ? center_sum[1] : center_sum[0];
-    if (axis_i_q) begin
-      for (int unit = 0; unit < 4; unit++) begin
-        table_value_q[unit][slot(offset_i_q)] <= lookup_value[unit];
-      end
+  end
+
+  // Table values, one gate per offset
+  logic [OFFSETS-1:0] table_write;
+  logic [OFFSETS-1:0] table_clk;
+
+  for (genvar entry = 0; entry < OFFSETS; entry++) begin : g_table
+    assign table_write[entry] = axis_i_q & (slot(offset_i_q) == 5'(entry));
+
+    fme_register_gate u_table_gate (
+      .clk         (clk),
+      .enable      (table_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk[entry])
+    );
+
+    // A concatenation on the left keeps Yosys from inferring a memory,
+    // which memory_map cannot build with one clock per entry.
+    always_ff @(posedge table_clk[entry]) begin
+      {table_value_q[3][entry], table_value_q[2][entry], table_value_q[1][entry], table_value_q[0][entry]}
+        <= {lookup_value[3], lookup_value[2], lookup_value[1], lookup_value[0]};
     end
   end
 
@@ -447,12 +485,19 @@ module fme_step
   assign chosen_dx = (!center_batch_q && best_rank_q != 3'd0) ? best_dx_q : center_dx_q;
   assign chosen_dy = (!center_batch_q && best_rank_q != 3'd0) ? best_dy_q : center_dy_q;
 
-  always_ff @(posedge clk) begin
-    if (state_q == DECIDE) begin
-      center_row_seen_q <= visited_q[slot(chosen_dy)];
-      for (int row = 0; row < OFFSETS; row++) begin
-        center_col_seen_q[row] <= visited_q[row][slot(chosen_dx)];
-      end
+  logic seen_clk;
+
+  fme_register_gate u_seen_gate (
+    .clk         (clk),
+    .enable      (state_q == DECIDE),
+    .test_enable (scan_en),
+    .gated_clk   (seen_clk)
+  );
+
+  always_ff @(posedge seen_clk) begin
+    center_row_seen_q <= visited_q[slot(chosen_dy)];
+    for (int row = 0; row < OFFSETS; row++) begin
+      center_col_seen_q[row] <= visited_q[row][slot(chosen_dx)];
     end
   end
 
@@ -518,15 +563,36 @@ module fme_step
                 + BITS_WIDTH'(table_value_q[3][slot(next_dx)]);
   end
 
-  always_ff @(posedge clk) begin
+  logic candidate_clk;
+  logic candidate_bits_clk;
+
+  fme_register_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (start | (state_q == PREP_RATE)),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     if (start) begin
       cand_dx_q <= '0;
       cand_dy_q <= '0;
-    end else if (state_q == PREP_RATE) begin
-      cand_dx_q   <= next_dx;
-      cand_dy_q   <= next_dy;
-      cand_bits_q <= (next_sum[1] < next_sum[0]) ? next_sum[1] : next_sum[0];
+    end else begin
+      cand_dx_q <= next_dx;
+      cand_dy_q <= next_dy;
     end
+  end
+
+  // The bits are not cleared by a start, so they have their own gate
+  fme_register_gate u_candidate_bits_gate (
+    .clk         (clk),
+    .enable      (state_q == PREP_RATE),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_bits_clk)
+  );
+
+  always_ff @(posedge candidate_bits_clk) begin
+    cand_bits_q <= (next_sum[1] < next_sum[0]) ? next_sum[1] : next_sum[0];
   end
 
   // ==================================================================
@@ -597,28 +663,35 @@ module fme_step
     rate_product = 25'(cur_lambda) * 25'(command_bits);
   end
 
-  always_ff @(posedge clk) begin
-    if ((state_q == START && !malformed_q) || state_q == PREP_COMMAND) begin
-      cmd_win_buf    <= cur_win_buf;
-      cmd_src_buf    <= cur_src_buf;
-      cmd_from_hrow  <= |serves_cand;
-      cmd_hrow_sel   <= serves_cand[0] ? 1'b0 : serves_cand[1] ? 1'b1 : window_target;
-      cmd_row_first  <= cand_first;
-      cmd_short      <= cand_short;
-      cmd_col_first  <= (cand_dx_q >= 0);
-      cmd_hcoef      <= kernel_taps(cur_filt_x, cand_dx_q);
-      cmd_vcoef      <= kernel_taps(cur_filt_y, cand_dy_q);
-      cmd_rate       <= rate_product[24:8];
-      cmd_dx_q       <= cand_dx_q;
-      cmd_dy_q       <= cand_dy_q;
-      cmd_row_last_q <= cand_last;
-    end
+  logic command_clk;
+
+  fme_register_gate u_command_gate (
+    .clk         (clk),
+    .enable      (((state_q == START) & ~malformed_q) | (state_q == PREP_COMMAND)),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_win_buf    <= cur_win_buf;
+    cmd_src_buf    <= cur_src_buf;
+    cmd_from_hrow  <= |serves_cand;
+    cmd_hrow_sel   <= serves_cand[0] ? 1'b0 : serves_cand[1] ? 1'b1 : window_target;
+    cmd_row_first  <= cand_first;
+    cmd_short      <= cand_short;
+    cmd_col_first  <= (cand_dx_q >= 0);
+    cmd_hcoef      <= kernel_taps(cur_filt_x, cand_dx_q);
+    cmd_vcoef      <= kernel_taps(cur_filt_y, cand_dy_q);
+    cmd_rate       <= rate_product[24:8];
+    cmd_dx_q       <= cand_dx_q;
+    cmd_dy_q       <= cand_dy_q;
+    cmd_row_last_q <= cand_last;
   end
 
   assign accept = cmd_valid & cmd_ready;
 
   // ==================================================================
-  // Comparator (s12)
+  // Comparator (s14)
   // ==================================================================
 
   logic [3:0]            cost_side;
@@ -649,11 +722,25 @@ module fme_step
     batch_costed = cost_valid & (center_batch_q | ((cost_mask_q & (cost_mask_q - 4'd1)) == 4'd0));
   end
 
+  // Note that the enable waits for the 23-bit cost compare, while the
+  // gate's clock arrives ahead of its flops' clock.
+  logic best_clk;
+
+  fme_register_gate u_best_gate (
+    .clk         (clk),
+    .enable      (cost_valid & arriving_wins),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_cost_q <= cost_value;
+    best_dx_q   <= arriving_dx;
+    best_dy_q   <= arriving_dy;
+  end
+
   always_ff @(posedge clk) begin
     if (cost_valid && arriving_wins) begin
-      best_cost_q <= cost_value;
-      best_dx_q   <= arriving_dx;
-      best_dy_q   <= arriving_dy;
       best_rank_q <= arriving_rank;
     end else if (state_q == DECIDE) begin
       best_rank_q <= 3'd0;
@@ -771,18 +858,32 @@ module fme_step
     end
   end
 
-  // Center, step and move count
-  always_ff @(posedge clk) begin
+  // Center
+  logic center_clk;
+
+  fme_register_gate u_center_gate (
+    .clk         (clk),
+    .enable      (start | ((state_q == DECIDE) & ~center_batch_q & (best_rank_q != 3'd0))),
+    .test_enable (scan_en),
+    .gated_clk   (center_clk)
+  );
+
+  always_ff @(posedge center_clk) begin
     if (start) begin
       center_dx_q <= '0;
       center_dy_q <= '0;
-      step_q      <= 3'd4;
-      moves_q     <= 2'd0;
+    end else begin
+      center_dx_q <= best_dx_q;
+      center_dy_q <= best_dy_q;
+    end
+  end
+
+  // Step and move count
+  always_ff @(posedge clk) begin
+    if (start) begin
+      step_q  <= 3'd4;
+      moves_q <= 2'd0;
     end else if (state_q == DECIDE && !center_batch_q) begin
-      if (best_rank_q != 3'd0) begin
-        center_dx_q <= best_dx_q;
-        center_dy_q <= best_dy_q;
-      end
       if (best_rank_q != 3'd0 && moves_q != 2'd2) begin
         moves_q <= moves_q + 2'd1;
       end else begin
@@ -796,12 +897,19 @@ module fme_step
   end
 
   // Neighbor positions of the batch
-  always_ff @(posedge clk) begin
-    if (state_q == FORM) begin
-      for (int side = 0; side < 4; side++) begin
-        position_dx_q[side] <= near_dx[side];
-        position_dy_q[side] <= near_dy[side];
-      end
+  logic position_clk;
+
+  fme_register_gate u_position_gate (
+    .clk         (clk),
+    .enable      (state_q == FORM),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    for (int side = 0; side < 4; side++) begin
+      position_dx_q[side] <= near_dx[side];
+      position_dy_q[side] <= near_dy[side];
     end
   end
 
@@ -828,12 +936,25 @@ module fme_step
     end
   end
 
+  logic [1:0] tag_clk;
+
+  for (genvar memory = 0; memory < 2; memory++) begin : g_tag
+    fme_register_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (accept & ~cmd_from_hrow & (cmd_hrow_sel == 1'(memory))),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk[memory])
+    );
+
+    // Concatenated for the same reason as the table values
+    always_ff @(posedge tag_clk[memory]) begin
+      {tag_dx_q[memory], tag_first_q[memory], tag_last_q[memory]} <= {cmd_dx_q, cmd_row_first, cmd_row_last_q};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept && !cmd_from_hrow) begin
-      tag_dx_q[cmd_hrow_sel]    <= cmd_dx_q;
-      tag_first_q[cmd_hrow_sel] <= cmd_row_first;
-      tag_last_q[cmd_hrow_sel]  <= cmd_row_last_q;
-      written_q                 <= cmd_hrow_sel;
+      written_q <= cmd_hrow_sel;
     end
   end
 
@@ -855,15 +976,22 @@ module fme_step
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_load) begin
-      if (state_q == MALFORMED) begin
-        res_data <= {1'b1, cur_tag, COST_MALFORMED, cur_mv_row, cur_mv_col};
-      end else begin
-        res_data <= {1'b0, cur_tag, best_cost_q,
-                     cur_mv_row + 16'($signed(center_dy_q)),
-                     cur_mv_col + 16'($signed(center_dx_q))};
-      end
+  logic result_clk;
+
+  fme_register_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (state_q == MALFORMED) begin
+      res_data <= {1'b1, cur_tag, COST_MALFORMED, cur_mv_row, cur_mv_col};
+    end else begin
+      res_data <= {1'b0, cur_tag, best_cost_q,
+                   cur_mv_row + 16'($signed(center_dy_q)),
+                   cur_mv_col + 16'($signed(center_dx_q))};
     end
   end
 

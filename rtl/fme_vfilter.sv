@@ -4,6 +4,7 @@
 
 module fme_vfilter (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   input  logic         hout_valid,
@@ -61,20 +62,28 @@ module fme_vfilter (
   logic [20*LANES*TAPS-1:0]         vprod_low_s06_q;
   logic [20*LANES*TAPS-1:0]         vprod_high_s06_q;
   logic [10*LANES-1:0]              bypass_s06_q;
+  logic                             history_clk;
+  logic                             vprod_clk;
+  logic                             rate_clk;
 
   // An H-row word serves two lane groups, the upper half on the odd one
   assign newest  = (hout_hrow && hout_group[0]) ? hout_data[63:32] : hout_data[31:0];
   assign produce = hout_valid & ~hout_paired & (hout_short | (hout_row >= 5'd7));
   assign out_row = hout_short ? hout_row[3:0] : 4'(hout_row - 5'd7);
 
+  fme_register_gate u_history_gate (
+    .clk         (clk),
+    .enable      (hout_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
   // Newest entry at index 0. Entry 8j-1 holds the same lane group j rows back.
-  always_ff @(posedge clk) begin
-    if (hout_valid) begin
-      if (hout_paired)
-        history_q <= {history_q[32*DEPTH-65:0], hout_data[31:0], hout_data[63:32]};
-      else
-        history_q <= {history_q[32*DEPTH-33:0], newest};
-    end
+  always_ff @(posedge history_clk) begin
+    if (hout_paired)
+      history_q <= {history_q[32*DEPTH-65:0], hout_data[31:0], hout_data[63:32]};
+    else
+      history_q <= {history_q[32*DEPTH-33:0], newest};
   end
 
   always_comb begin
@@ -100,19 +109,24 @@ module fme_vfilter (
     end
   end
 
+  fme_register_gate u_vprod_gate (
+    .clk         (clk),
+    .enable      (produce),
+    .test_enable (scan_en),
+    .gated_clk   (vprod_clk)
+  );
+
   // Same nibble split of the halved coefficient as in the horizontal filter
-  always_ff @(posedge clk) begin
-    if (produce) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int t = 0; t < TAPS; t++) begin
-          vprod_low_s06_q[20*(TAPS*lane + t) +: 20]  <= $signed(operand[16*(TAPS*lane + t) +: 16])
-                                                      * $signed({1'b0, hout_vcoef[8*t +: 4]});
-          vprod_high_s06_q[20*(TAPS*lane + t) +: 20] <= $signed(operand[16*(TAPS*lane + t) +: 16])
-                                                      * $signed(hout_vcoef[8*t+4 +: 4]);
-        end
+  always_ff @(posedge vprod_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int t = 0; t < TAPS; t++) begin
+        vprod_low_s06_q[20*(TAPS*lane + t) +: 20]  <= $signed(operand[16*(TAPS*lane + t) +: 16])
+                                                    * $signed({1'b0, hout_vcoef[8*t +: 4]});
+        vprod_high_s06_q[20*(TAPS*lane + t) +: 20] <= $signed(operand[16*(TAPS*lane + t) +: 16])
+                                                    * $signed(hout_vcoef[8*t+4 +: 4]);
       end
-      bypass_s06_q <= bypass;
     end
+    bypass_s06_q <= bypass;
   end
 
   always_ff @(posedge clk) begin
@@ -129,8 +143,17 @@ module fme_vfilter (
     row_s06_q     <= out_row;
     group_s06_q   <= hout_group;
     src_buf_s06_q <= hout_src_buf;
-    if (hout_valid && hout_first)
-      rate_s06_q <= hout_rate;
+  end
+
+  fme_register_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (hout_valid & hout_first),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    rate_s06_q <= hout_rate;
   end
 
   // ==================================================================
@@ -149,6 +172,7 @@ module fme_vfilter (
   logic                     src_buf_s07_q;
   logic [24*LANES*4-1:0]    vpair_s07_q;
   logic [10*LANES-1:0]      bypass_s07_q;
+  logic                     vpair_clk;
 
   // A halved coefficient lies within -64..64, so a pair of taps fits 24 bits
   always_comb begin
@@ -177,10 +201,18 @@ module fme_vfilter (
     row_s07_q     <= row_s06_q;
     group_s07_q   <= group_s06_q;
     src_buf_s07_q <= src_buf_s06_q;
-    if (valid_s06_q) begin
-      vpair_s07_q  <= vpair;
-      bypass_s07_q <= bypass_s06_q;
-    end
+  end
+
+  fme_register_gate u_vpair_gate (
+    .clk         (clk),
+    .enable      (valid_s06_q),
+    .test_enable (scan_en),
+    .gated_clk   (vpair_clk)
+  );
+
+  always_ff @(posedge vpair_clk) begin
+    vpair_s07_q  <= vpair;
+    bypass_s07_q <= bypass_s06_q;
   end
 
   assign ahead_valid   = valid_s07_q;
@@ -202,6 +234,7 @@ module fme_vfilter (
   logic [3:0]             row_s08_q;
   logic [2:0]             group_s08_q;
   logic [10*LANES-1:0]    pred_s08_q;
+  logic                   pred_clk;
 
   // Halved products, so Round2 by 11 becomes Round2 by 10
   always_comb begin
@@ -227,16 +260,25 @@ module fme_vfilter (
       valid_s08_q <= valid_s07_q;
   end
 
-  // The history is never reset, so the taps of a short pass can be
-  // unknown after reset. Its sum is discarded here in favour of the
-  // bypass taken from the newest row.
   always_ff @(posedge clk) begin
     first_s08_q <= first_s07_q;
     last_s08_q  <= last_s07_q;
     row_s08_q   <= row_s07_q;
     group_s08_q <= group_s07_q;
-    if (valid_s07_q)
-      pred_s08_q <= short_s07_q ? bypass_s07_q : clipped;
+  end
+
+  fme_register_gate u_pred_gate (
+    .clk         (clk),
+    .enable      (valid_s07_q),
+    .test_enable (scan_en),
+    .gated_clk   (pred_clk)
+  );
+
+  // The history is never reset, so the taps of a short pass can be
+  // unknown after reset. Its sum is discarded here in favour of the
+  // bypass taken from the newest row.
+  always_ff @(posedge pred_clk) begin
+    pred_s08_q <= short_s07_q ? bypass_s07_q : clipped;
   end
 
   assign pred_valid = valid_s08_q;

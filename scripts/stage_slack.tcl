@@ -113,6 +113,7 @@ set units {
   APB-reset    "APB reset synchronizer"                     flop   ""    0  {^u_apb_reset\.}
   Unnamed      "Registers that synthesis left unnamed"      flop   ""    0  {^_\d+_$}
   Clock-gates  "Memory clock gates (latch based ICG)"       gate   ""    0  {^u_mem_\w+\.u_(read|write)_gate\.u_icg$}
+  Bank-gates   "Register bank clock gates (latch based ICG)" gate  ""    0  {^u_(?!mem_).*\.u_\w+_gate\.u_icg$}
   Lockup       "Scan lockup latches"                        latch  ""    0  {^scan_lockup_\d+$}
 }
 

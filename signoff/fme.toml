@@ -11,6 +11,16 @@ synth = "build/fme/synth/fme_synth.v"
 odb   = "build/fme/final/fme_final.odb"
 gds   = "build/fme/final/fme_final.gds"
 
+# Release 1.1 goals: the die after clock gating, and no more power on
+# the workload than release 1.0 (51.3 mW at TT)
+[[goal]]
+figure = "die_area_um2"
+max = 19000
+
+[[goal]]
+figure = "power_mw"
+max = 51.3
+
 # Memories
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -27,17 +27,25 @@ repair_clock_inverters
 # lost that much.  They are taken off the clock before the tree is built
 # and then hung on the nearest register leaf of their own clock, so the
 # memories are clocked a gate delay after the registers.
+#
+# The register bank gates stay on the clock: the tree builder takes each
+# as a sink of the root tree and builds the subtree of its bank below it.
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set memory_gate 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set memory_gate 1 }
+  }
+  if {!$memory_gate} continue
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
   if {$net eq "NULL"} continue
   lappend gates [list $inst [$net getName]]
   $iterm disconnect
 }
-puts "cts: [llength $gates] clock gates taken off the clock"
+puts "cts: [llength $gates] memory clock gates taken off the clock"
 
 # Each gate goes next to the clock pin of its memory, since a gate left
 # where global placement put it drove 25 fF of wire at 290 ps of slew.

@@ -18,6 +18,13 @@ read_db $input
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/fme_$mode.sdc
+
+# OpenSTA passes no clock edge through a gate whose test enable is held
+# at 1, which would leave every gated bank untimed in shift.  scan_en is
+# therefore left free here, while sign-off holds it at 1.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7

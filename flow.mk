@@ -15,7 +15,10 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/fme/base
 FME_RTL_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-ORFS_MAKE     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS writes 1_2_yosys.v and 1_2_yosys.sdc by one recipe that make
+# runs once for each under -j, and two Yosys runs then write the same
+# memory dump at once.  Its make therefore runs serially.
+ORFS_MAKE     := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(FLOW_CONFIG) FME_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)" FME_RTL_FILES="$(FME_RTL_FILES)"
 

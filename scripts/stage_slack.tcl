@@ -189,6 +189,7 @@ foreach inst [sta::network_leaf_instances] {
   foreach pass {0 1} {
     dict for {row fields} $rows {
       if {[dict get $fields rest] != $pass} continue
+      if {[dict get $fields kind] ne $kind} continue
       set wanted [dict get $fields clock]
       if {$wanted ne "" && $wanted ne $clock} continue
       if {[regexp [dict get $fields pattern] $name]} {

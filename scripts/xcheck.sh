@@ -36,7 +36,7 @@ cd "$root"
 # Verilog.  proc turns if and case into multiplexers, which pass an X
 # select on as X, so this check is stricter than the source semantics.
 sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-blackboxes="--blackboxed-module ICGx8DC_ASAP7_75t_R --blackboxed-module fakeregfile_128x64"
+blackboxes="--blackboxed-module ICGx8DC_ASAP7_75t_R --blackboxed-module ICGx4_ASAP7_75t_R --blackboxed-module fakeregfile_128x64"
 read="read_slang --top fme --keep-hierarchy --ignore-assertions $blackboxes $sources scripts/icg_model.v tb/fme_tb_memories.sv tb/fakeregfile_128x64.v"
 yosys -q -l "$work/elaborate.log" \
   -p "$read; proc -norom; bwmuxmap; opt_clean; write_verilog -noattr $work/fme_rtl.v" \

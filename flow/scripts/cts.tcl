@@ -139,6 +139,110 @@ estimate_parasitics -placement
 detailed_placement
 
 # ====================================================================
+# Bank gate latency balancing
+# ====================================================================
+
+# The tree builder clocks the flops behind some bank gates up to 40 ps
+# before the mean register arrival.  Buffers in front of such a gate's
+# CLK pin move its whole bank toward the mean, which is what the port
+# budgets and the paths between banks are timed against.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {![llength $pin]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set memory_gate 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set memory_gate 1 }
+  }
+  if {!$memory_gate} { lappend bank_gates [list $inst [gate_sinks $inst]] }
+}
+
+proc clock_of {pin} {
+  return [lsort -unique [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
+}
+
+set sinks_of [dict create]
+foreach pin [get_pins -hierarchical -filter "lib_pin_name == CLK" *] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} continue
+  dict lappend sinks_of [clock_of $pin] [get_full_name $pin]
+}
+
+set delay_buffer BUFx2_ASAP7_75t_L
+set step_ps 14.0
+set tolerance_ps 10.0
+set inserted 0
+foreach round {1 2} {
+  set added 0
+  foreach clock [dict keys $sinks_of] {
+    set target [mean_arrival [dict get $sinks_of $clock]]
+    foreach entry $bank_gates {
+      lassign $entry gate sinks
+      set pin [get_pins [string map {[ \[ ] \]} [$gate getName]]/CLK]
+      if {[clock_of $pin] ne $clock} continue
+      set mean [mean_arrival $sinks]
+      if {$mean eq ""} continue
+      set short [expr {$target - $mean}]
+      if {$short < $tolerance_ps} continue
+      set count [expr {int(round($short / $step_ps))}]
+      if {$round == 2} { set count [expr {min($count, 1)}] }
+      lassign [$gate getLocation] x y
+      set units [$block getDbUnitsPerMicron]
+      for {set i 0} {$i < $count} {incr i} {
+        set serial [expr {$inserted + $added}]
+        insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+          -buffer_name clkbalance_$serial -net_name clkbalance_net_$serial \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        incr added
+      }
+    }
+    puts [format "cts: balance round %d, %s target %.1f ps" $round $clock $target]
+  }
+  incr inserted $added
+  puts "cts: balance round $round, $added delay buffers"
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $inserted delay buffers in front of bank gates"
+
+# ====================================================================
 # Repair against the built trees
 # ====================================================================
 

@@ -609,8 +609,12 @@ pin is 25 fF, which an ICGx8DC drives within the clock slew limit of
 The register bank gates of section 4.5 stay on the clock while the tree
 is built. The tree builder takes each gate's CLK pin as a sink of the
 root tree, builds the subtree of its bank below it and balances the
-gated subtrees against the ungated registers. Port registers behind a
-gate are held to the same band around the mean arrival as the rest.
+gated subtrees against the ungated registers. It still left the banks
+behind some gates up to 70 ps early, so after the tree is built each
+gate whose bank arrives 10 ps or more before its clock's mean register
+arrival gets one BUFx2 in front of its CLK pin for every 14 ps of the
+difference, in two rounds. Port registers behind a gate are held to the
+same band around the mean arrival as the rest.
 
 Port budgets count from the mean clock arrival at the registers. Every
 register on a port path must lie within 44 ps (5% of the period) of that

@@ -164,38 +164,34 @@ each of them, against the limit of 22, and the mean block period is
 4 Coverage and mutants
 ======================
 
-The figures below come from three sign-off runs on the frozen RTL and the
-testbench with the memory read check, with the default mutant seed. Each
-run passed.
+The figures below come from sign-off runs on the release 1.1 RTL (the
+gated register banks of section 4.5 of the design specification) and the
+testbench, with the default mutant seed. Each run passed.
 
 .. code-block:: sh
 
-   signoff run signoff/fme.toml --only lock,design,bench -j 4
-   signoff run signoff/fme.toml --only mutants -j 4
-   signoff run signoff/fme.toml --only coverage -j 4
+   signoff run signoff/fme.toml --only lock,design,bench
+   signoff run signoff/fme.toml --only mutants,coverage
 
-The eleven runs of the bench took 2.5 s of RTL simulation together. The
-full sign-off run of run 009 gave the same figures. Runs 006 to 008 were
-made with the testbench before the memory read check, and caught 29 of
-30 mutants of the whole draw. The table below gives the coverage and
-mutant figures against their bars.
+The table below gives the coverage and mutant figures against their
+bars. The release 1.0 figures are those of run 009.
 
-==========================  ===========================  ==========
-Figure                      Value                        Bar
-==========================  ===========================  ==========
-Line coverage               99.78 % (904 of 906)         90 %
-Branch coverage             98.71 % (382 of 387)         90 %
-Mutants caught, all         100.00 % (30 of 30)          85 %
-Mutants caught, control     80.00 % (16 of 20)           70 %
-==========================  ===========================  ==========
+==========================  ===========================  ===========================  ======
+Figure                      Release 1.1                  Release 1.0                  Bar
+==========================  ===========================  ===========================  ======
+Line coverage               99.78 % (894 of 896)         99.78 % (904 of 906)         90 %
+Branch coverage             98.41 % (310 of 315)         98.71 % (382 of 387)         90 %
+Mutants caught, all         100.00 % (30 of 30)          100.00 % (30 of 30)          85 %
+Mutants caught, control     95.00 % (19 of 20)           80.00 % (16 of 20)           70 %
+==========================  ===========================  ===========================  ======
 
-Control mutant 93 (``count_q != 2'd0`` stuck at 1 in the window skid
-buffer) was proved equivalent by sign-off and replaced. The two lines not
-reached are the default arm of the step controller's state case, which no
-state code reaches. The branches not reached are the test-mode arms of
-the reset synchronizer, the scan arm of the memory wrapper's assertion,
-that default arm, and a malformed result waiting behind a result not yet
-taken.
+Both draws had one mutant set aside by sign-off's rule (a change to a
+memory's idle pins or to scan mode) and one proved equivalent by
+sign-off and redrawn. The two lines not reached are the default arm of
+the step controller's state case, which no state code reaches. The
+branches not reached are the test-mode arms of the reset synchronizer,
+the scan arm of the memory wrapper's assertion, that default arm, and a
+malformed result waiting behind a result not yet taken.
 
 5 Surviving mutants
 ===================
@@ -203,36 +199,15 @@ taken.
 5.1 Status
 ----------
 
-The draw of section 4 leaves four survivors, all in control logic. Each
-is proved equivalent to the RTL at the outputs of the module it changes,
-under the conditions given in section 5.2. Mutant 27, which survived the
-same draw before the memory read check, is now caught. The table below
-gives the status of each.
+The release 1.1 draw leaves one survivor, control mutant 106, which sets
+bit 2 of the reset value of ``u_hfilter.index_q``. It is the same change
+as mutant 109 of the release 1.0 draw, and it is proved equivalent to the
+RTL at the outputs of ``fme_hfilter`` (section 5.3).
 
-======  ==============================================  ================================
-Number  Change                                          Status
-======  ==============================================  ================================
-27      ``u_hfilter.valid_s05_q`` stuck at 1            Caught by ``search``, memory
-                                                        read check (5.3)
-90      ``hout_first`` inverted in the load of          Proved at the ``fme_vfilter``
-        ``u_vfilter.rate_s06_q``                        outputs (5.4)
-94      ``valid_s04_q`` stuck at 1 in the load of       Proved at the ``fme_hfilter``
-        ``u_hfilter.rate_s05_q``                        outputs (5.5)
-105     ``best_rank_q != 3'd0`` stuck at 1 in the       Proved at the ``fme_step``
-        load of ``u_step.center_dx_q``                  outputs (5.6)
-109     Reset value of ``u_hfilter.index_q`` bit 2      Proved at the ``fme_hfilter``
-        inverted                                        outputs (5.7)
-======  ==============================================  ================================
-
-Four mutants of the current draw are of kinds that survived earlier
-draws, and all are caught. Mutant 29 sets bit 2 of the value that one of
-the four rate units stores for one offset (``u_step.table_value_q``).
-The ``tables`` run catches it through the per-offset lookup blocks of
-section 2, and the same fault applied by hand to each of the 68 unit and
-offset pairs fails ``tables`` on every one. Mutants 1 and 16 (bit 11 of a
-Hadamard coefficient magnitude) are caught by ``edges`` through the
-Hadamard basis patterns, and mutant 22 (bit 4 of the RATE_ROW read
-address) by ``tables``.
+The release 1.0 draw left mutants 90, 94, 105 and 109, each proved at its
+module's outputs by ``tests/formal/prove.py`` as it stands at commit
+1c7db60, with the reasoning of sections 5.4 to 5.7. Those texts describe
+the release 1.0 RTL.
 
 5.2 Proof method
 ----------------
@@ -242,52 +217,39 @@ survivor's number.
 
 .. code-block:: sh
 
-   python3 tests/formal/prove.py 105 --work /tmp/fme_formal
+   python3 tests/formal/prove.py 106 --work /tmp/fme_formal
 
-The script copies the module's source, applies the mutant as a text
-change that matches exactly once, and renames the copy. A miter module
-under ``tests/formal`` instantiates the original and the mutant with
-shared inputs and raises ``mismatch`` when an output differs. Yosys reads
-the sources with ``read_slang``, without assertions, and every flop
-starts at zero, as in the sign-off prover. Reset and every other input
-are free in every cycle. ABC then merges equivalent signals by induction
+The miters have one clock, so the script first maps every register gate
+of the module back to a load enable, as ``tests/formal/gating.py`` does
+(section 6). It then applies the mutant as a text change that matches
+exactly once, and renames the copy. A miter module under
+``tests/formal`` instantiates the original and the mutant with shared
+inputs and raises ``mismatch`` when an output differs. Yosys reads the
+sources with ``read_slang``, without assertions, and every flop starts
+at zero, as in the sign-off prover. Reset and every other input are free
+in every cycle. ABC then merges equivalent signals by induction
 (``&scorr``) and proves with property directed reachability (``pdr``)
 that ``mismatch`` never rises. The script prints ``PROOF PASS`` only on
 that result, and fails on a counterexample, on a PDR run longer than
 600 s, on an edit that does not match, or on a tool error.
 
-The read data of every memory are free inputs shared by both copies.
-This covers any memory content, because the miter also compares the
-memory pins, and a memory address or write word is compared only while
-its enable is high, since the register file ignores it otherwise. The
-table below gives the wall-clock time of each proof, from one run of the
-four side by side.
+The read data of every memory are free inputs shared by both copies,
+and the miter also compares the memory pins, so any memory content is
+covered. Mutant 106 was proved in 14 s. A mutant that sets the reset
+value of ``row_q`` to 4 instead gave a counterexample.
 
-======  =====================  =================================================  ========
-Number  Miter                  Outputs compared only under a condition            Time
-======  =====================  =================================================  ========
-90      ``fme_vfilter_miter``  ``pred_rate`` while ``pred_valid`` and             31 s
-                               ``pred_first`` are high
-94      ``fme_hfilter_miter``  ``hout_vcoef``, ``hout_src_buf`` and               10 s
-                               ``hout_rate`` while ``hout_valid`` is high
-105     ``fme_step_miter``     None                                               155 s
-109     ``fme_hfilter_miter``  None beyond the memory pins                        9 s
-======  =====================  =================================================  ========
+5.3 Mutant 106
+--------------
 
-Each qualified output is read by its consumer only under that condition.
-``fme_cost`` loads ``pred_rate`` only with a valid first lane group, and
-``fme_vfilter`` takes the coefficients, rate and source buffer only with
-a valid lane group, the source buffer reaching the source memory address
-two cycles later alongside its own valid flag. These consumer conditions
-are read from the RTL and are not part of the proofs.
+``index_q`` is loaded from the command when a pass is accepted, so its
+reset value lives only until the first pass. Until then it reaches only
+the lane group tag. The tag's index feeds the H-row read address
+register, which loads only for a valid H-row lane group, and the H-row
+write address, whose write enable is low. The only change is on the
+address pins of an idle memory.
 
-Each proof was also shown to fail where it should. Mutant 27 in the
-horizontal filter miter gives a counterexample at once, and a step
-controller mutant that loads ``center_dx_q`` from ``best_dy_q`` is not
-proved under the lemma of section 5.6.
-
-5.3 Mutant 27
--------------
+5.4 Release 1.0, mutant 27
+--------------------------
 
 ``valid_s05_q`` drives only ``hout_valid``. Held high, it makes the
 vertical filter shift its row history and produce lane groups in the
@@ -324,8 +286,8 @@ count, so the extra reads fall only between a reset and the first pass.
 The testbench as it was before the check passes all eleven runs on the
 same copy.
 
-5.4 Mutant 90
--------------
+5.5 Release 1.0, mutant 90
+--------------------------
 
 With the mutant, ``rate_s06_q`` is loaded from every valid lane group
 except the first of a pass. ``hout_rate`` holds its value from the first
@@ -337,8 +299,8 @@ filter, and by then it holds the right value. The proof drives both
 vertical filters from one horizontal filter, because the argument rests
 on the lane group timing of real passes.
 
-5.5 Mutant 94
--------------
+5.6 Release 1.0, mutant 94
+--------------------------
 
 ``tag_s04_q.first`` is set without ``valid_s04_q`` only between a reset
 and the first pass, because the row counter is cleared by reset and
@@ -348,8 +310,8 @@ are overwritten by the first lane group of the first pass before they
 are used. The proof compares these three outputs only with a valid lane
 group, since they differ in the idle cycles before the first pass.
 
-5.6 Mutant 105
---------------
+5.7 Release 1.0, mutant 105
+---------------------------
 
 When the center wins a batch, ``best_rank_q`` is 0 in DECIDE and
 ``best_dx_q`` already equals the center. The center's own cost sets it at
@@ -369,8 +331,8 @@ equals ``center_dx_q`` in every DECIDE of a neighbor batch with
 ``best_rank_q`` at 0. Signal correspondence then takes the lemma as a
 constraint and reduces ``mismatch`` to a constant 0, which SAT confirms.
 
-5.7 Mutant 109
---------------
+5.8 Release 1.0, mutant 109
+---------------------------
 
 ``index_q`` is loaded from the command when a pass is accepted, so its
 reset value lives only until the first pass. Until then it reaches only
@@ -379,11 +341,54 @@ register, which loads only for a valid H-row lane group, and the H-row
 write address, whose write enable is low. The only change is on the
 address pins of an idle memory.
 
-6 Scope
+6 Equivalence of the gated units
+================================
+
+Every unit with register gates is proved equivalent to its release 1.0
+RTL (commit 1c7db60) by one command.
+
+.. code-block:: sh
+
+   python3 tests/formal/gating.py
+
+For each unit the script takes the release 1.0 text from git and maps
+every ``fme_register_gate`` of the current text back to a load enable of
+the registers on its gated clock. This rests on the gate loading its
+bank exactly in the cycles where its enable is high, with ``scan_en``
+low. Yosys then pairs the two designs by register name and proves every
+pair equal by induction over five cycles (``equiv_simple``,
+``equiv_induct``). Arrays that release 1.0 wrote at a variable index are
+words of an inferred memory there, and separate registers here, so the
+script aliases each entry to its word before pairing. A wrong alias can
+only leave cells unproven. The table below gives the result on the
+release 1.1 RTL.
+
+=======  =====  =================  ==========================================
+Unit     Gates  Equivalence cells  Result
+=======  =====  =================  ==========================================
+hfilter  10     2,078              Proved
+vfilter  5      3,435              Proved
+cost     8      1,685              Proved
+skid     1      35                 Proved
+loader   1      793                Proved
+apb      7      1,306              Proved
+step     13     3,228              562 unproven, so the run fails
+=======  =====  =================  ==========================================
+
+In ``fme_step`` the cost table (``table_value_q``, four units of 17
+entries) is a two-dimensional array, which release 1.0 inferred as one
+memory word of 544 bits. No mapping of its bits to the 68 gated entries
+that was tried paired them, so the table's 544 bits and the 18 bits of
+the sums read from it stay unproven. The table's function is covered by
+the ``tables`` and ``search`` runs of the bench. Changing one gate's
+enable in ``fme_cost`` to the next stage's valid flag made the cost
+proof fail with 669 unproven cells.
+
+7 Scope
 =======
 
 The results above come from Verilator runs of the RTL and from the
-proofs of section 5.2. Gate-level simulation, timing and the physical
+proofs of sections 5.2 and 6. Gate-level simulation, timing and the physical
 checks were not run for this document. The mutant figures are for the
 default seed only. The proofs cover the modules named in section 5.2,
 from a start of zeros, and rest on the consumer conditions given there.

@@ -11,39 +11,15 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
 
-# Mutant numbers are those of the default sign-off draw
+import gating  # noqa: E402
+
+# Mutant numbers are those of the default sign-off draw of release 1.1.
+# The proofs of release 1.0's survivors (90, 94, 105, 109) are in this
+# file at that release's commit.
 MUTANTS = {
-    90: {
-        "file":    "rtl/fme_vfilter.sv",
-        "miter":   "fme_vfilter_miter",
-        "sources": ["rtl/fme_pkg.sv", "rtl/fme_hfilter.sv", "rtl/fme_vfilter.sv"],
-        "before":  "if (hout_valid && hout_first)",
-        "after":   "if (hout_valid && !hout_first)",
-    },
-    94: {
-        "file":    "rtl/fme_hfilter.sv",
-        "miter":   "fme_hfilter_miter",
-        "sources": ["rtl/fme_pkg.sv", "rtl/fme_hfilter.sv"],
-        "before":  "if (valid_s04_q && tag_s04_q.first) begin",
-        "after":   "if (1'b1 && tag_s04_q.first) begin",
-    },
-    105: {
-        "file":    "rtl/fme_step.sv",
-        "miter":   "fme_step_miter",
-        "sources": ["rtl/fme_pkg.sv", "rtl/fme_skid.sv", "rtl/fme_step.sv", "rtl/fme_hfilter.sv",
-                    "rtl/fme_vfilter.sv", "rtl/fme_cost.sv"],
-        "lemma":   True,
-        "before":  "      if (best_rank_q != 3'd0) begin\n"
-                   "        center_dx_q <= best_dx_q;\n"
-                   "        center_dy_q <= best_dy_q;\n"
-                   "      end\n",
-        "after":   "      center_dx_q <= best_dx_q;\n"
-                   "      if (best_rank_q != 3'd0) begin\n"
-                   "        center_dy_q <= best_dy_q;\n"
-                   "      end\n",
-    },
-    109: {
+    106: {
         "file":    "rtl/fme_hfilter.sv",
         "miter":   "fme_hfilter_miter",
         "sources": ["rtl/fme_pkg.sv", "rtl/fme_hfilter.sv"],
@@ -121,9 +97,19 @@ def pdr(work, output, seconds, what, number):
     fail(f"mutant {number} {what}: undecided after {seconds} s or unreadable ABC output; see {log}")
 
 
+def ungated(path):
+    """The RTL with each register gate mapped back to a load enable.
+
+    The miters have one clock, so the gated units are read as
+    tests/formal/gating.py proves them equal to release 1.0.
+    """
+    text, _ = gating.ungate((ROOT / path).read_text(), path)
+    return text
+
+
 def mutate(number, work):
     mutant = MUTANTS[number]
-    original = (ROOT / mutant["file"]).read_text()
+    original = ungated(mutant["file"])
     module = Path(mutant["file"]).stem
 
     # Each replacement must match exactly once
@@ -142,7 +128,11 @@ def mutate(number, work):
 def prove(number, work, seconds):
     mutant = MUTANTS[number]
     work.mkdir(parents=True, exist_ok=True)
-    sources = [str(ROOT / source) for source in mutant["sources"]]
+    sources = []
+    for source in mutant["sources"]:
+        copy = work / Path(source).name
+        copy.write_text(ungated(source))
+        sources.append(str(copy))
     sources += [str(mutate(number, work)), str(HERE / f"{mutant['miter']}.sv")]
 
     # Miter

@@ -37,11 +37,11 @@ below gives the result.
 =========  ===========  ============  ==========  ============
 Outline    Width (um)   Height (um)   Ratio       Area (um2)
 =========  ===========  ============  ==========  ============
-Die        181.008      113.130       1.6000:1    20,477.4
-Core       176.688      108.810       1.6238:1    19,225.4
+Die        171.504      107.190       1.6000:1    18,383.5
+Core       167.184      102.870       1.6252:1    17,198.2
 =========  ===========  ============  ==========  ============
 
-The core sits 2.160 um inside each die edge and holds 403 rows of 3,272
+The core sits 2.160 um inside each die edge and holds 381 rows of 3,096
 sites (0.270 x 0.054 um). The band between core and die edge holds no
 cells, only the signal pins.
 
@@ -65,19 +65,19 @@ floorplan allows the group.
 =====================================  =====  =====  ====  ===================  ====================
 Ports                                  Edge   Layer  Pins  Span (um)            Region (um)
 =====================================  =====  =====  ====  ===================  ====================
-``s_src_*``                            West   M4     43    26.364 .. 30.396     4.34 .. 30.45
-``s_win_*``                            West   M4     67    53.628 .. 67.356     34.80 .. 67.45
-``desc_*``                             West   M4     130   69.660 .. 108.732    69.62 .. 108.79
-``res_*``                              East   M4     66    53.436 .. 59.676     23.92 .. 89.21
-``clk``, ``rst_n``                     North  M5     2     90.492 .. 90.588     81.67 .. 99.34
-``pclk``, ``presetn``, ``apb_*``       North  M5     83    111.708 .. 175.260   111.71 .. 175.31
-``scan_en``, ``test_mode``             South  M5     2     90.492 .. 90.588     86.97 .. 94.04
-``scan_in``, ``scan_out``              South  M5     32    4.380 .. 170.172     One stripe per chain
+``s_src_*``                            West   M4     43    24.828 .. 28.860     4.22 .. 28.91
+``s_win_*``                            West   M4     67    50.652 .. 63.804     33.02 .. 63.88
+``desc_*``                             West   M4     130   66.012 .. 102.972    65.94 .. 102.97
+``res_*``                              East   M4     66    50.460 .. 56.700     22.73 .. 84.46
+``clk``, ``rst_n``                     North  M5     2     85.692 .. 85.788     77.39 .. 94.11
+``pclk``, ``presetn``, ``apb_*``       North  M5     83    105.852 .. 165.948   105.81 .. 166.00
+``scan_en``, ``test_mode``             South  M5     2     85.692 .. 85.788     82.41 .. 89.10
+``scan_in``, ``scan_out``              South  M5     32    4.284 .. 161.148     One stripe per chain
 =====================================  =====  =====  ====  ===================  ====================
 
 The pins of chain ``k`` (``scan_in[k]`` and ``scan_out[k]``) lie between
-x = 4.37 + 11.043 k and x = 10.99 + 11.043 k um. ``clk`` is at x = 90.588
-and ``pclk`` at x = 117.756. The 425 signal pins were counted in the
+x = 4.25 + 10.449 k and x = 10.52 + 10.449 k um. ``clk`` is at x = 85.692
+and ``pclk`` at x = 111.900. The 425 signal pins were counted in the
 floorplan database.
 
 4 Power
@@ -87,13 +87,13 @@ floorplan database.
 ------------------------
 
 The supply pins are the macro's own M9 straps, 1.6 um wide, running
-from y = 2.151 to y = 110.979 um. Straps of the two nets alternate at
-10.8 um, as the table below gives.
+from y = 2.151 to y = 105.039 um. Each VDD strap lies 3.2 um east of a
+VSS strap, and the pairs repeat every 21.6 um, as the table below gives.
 
 =====  =====  ============================  ============
 Net    Count  Strap centers x (um)          Pitch (um)
 =====  =====  ============================  ============
-VSS    9      4.160 + 21.6 k, k = 0 .. 8    21.6
+VSS    8      4.160 + 21.6 k, k = 0 .. 7    21.6
 VDD    8      7.360 + 21.6 k, k = 0 .. 7    21.6
 =====  =====  ============================  ============
 

@@ -505,15 +505,15 @@ resulting die height, less the margins, rounded to whole sites of
 =======================  ==============  ==========================================
 Quantity                 Value           Derivation
 =======================  ==============  ==========================================
-Cells                    8,780.1 um2     8,082 flops at the scan flop's area, and
+Cells                    7,631.4 um2     8,074 flops at the scan flop's area, and
                                          the other cells
 Memories                 1,966.3 um2     7 x 8.360 x 33.600 um
-Core area ``A``          19,190.0 um2    (8,780.1 + 1,966.3) / 0.56
-Die height, solved       113.029 um      From the equation above
-Core height              108.810 um      403 rows, rounded up from 108.709 um
-Die height               113.130 um      108.810 + 2 x 2.160
-Core width               176.688 um      3,272 sites, 1.6 x 113.130 - 2 x 2.160
-Die width                181.008 um      176.688 + 2 x 2.160
+Core area ``A``          17,138.8 um2    (7,631.4 + 1,966.3) / 0.56
+Die height, solved       107.011 um      From the equation above
+Core height              102.870 um      381 rows, rounded up from 102.691 um
+Die height               107.190 um      102.870 + 2 x 2.160
+Core width               167.184 um      3,096 sites, 1.6 x 107.190 - 2 x 2.160
+Die width                171.504 um      167.184 + 2 x 2.160
 =======================  ==============  ==========================================
 
 The outline is therefore as follows.
@@ -521,11 +521,13 @@ The outline is therefore as follows.
 =====  =====================  ==========  ============
 Area   Width x height (um)    Ratio       Area (um2)
 =====  =====================  ==========  ============
-Die    181.008 x 113.130      1.6000:1    20,477.4
-Core   176.688 x 108.810      1.6238:1    19,225.4
+Die    171.504 x 107.190      1.6000:1    18,383.5
+Core   167.184 x 102.870      1.6252:1    17,198.2
 =====  =====================  ==========  ============
 
-Because the rows are rounded up, the starting utilization is 55.9%.
+Because the rows are rounded up, the starting utilization is 55.8%. The
+release 1.0 netlist (8,082 flops, 8,780.1 um2 of cells) gave a die of
+181.008 x 113.130 um (20,477.4 um2) by the same rule.
 
 Data flow from west to east. Streams and the descriptor enter on the
 west edge, the result leaves on the east edge, and APB, clocks and resets
@@ -535,20 +537,20 @@ The regions below were planned for an estimate of 10,000 scan flops and
 40,000 other cells, about 7,300 um2 of cells and 1,970 um2 of memories,
 which at 56% gave a core of about 162 x 101 um. Their x bounds, counted
 from the core's west edge for that 162 um core, are scaled by
-176.688 / 162 = 1.0907 and rounded to whole sites. The table gives the
+167.184 / 162 = 1.0320 and rounded to whole sites. The table gives the
 plan bounds and the built bounds, the latter in die coordinates.
 
 ============  ==========  =================  ==========================================
 Region        Plan x      Built x (um)       Content
               (um)
 ============  ==========  =================  ==========================================
-West band     0..16       2.160..19.602      Port registers, descriptor queue, loader
-Window        16..58      19.602..65.394     W0, W1 (pins east), W2, W3 (pins west),
-                                             with a 29.062 um channel between pin edges
-Filter        58..86      65.394..95.958     Horizontal filter
-H-row         86..95      95.958..105.786    H0 south, H1 north, pins east
-Vertical      95..125     105.786..138.510   Row history and vertical filter
-Cost          125..162    138.510..178.848   S south, residual, Hadamard, rate,
+West band     0..16       2.160..18.684      Port registers, descriptor queue, loader
+Window        16..58      18.684..61.992     W0, W1 (pins east), W2, W3 (pins west),
+                                             with a 26.578 um channel between pin edges
+Filter        58..86      61.992..90.936     Horizontal filter
+H-row         86..95      90.936..100.224    H0 south, H1 north, pins east
+Vertical      95..125     100.224..131.166   Row history and vertical filter
+Cost          125..162    131.166..169.344   S south, residual, Hadamard, rate,
                                              comparator, result
 ============  ==========  =================  ==========================================
 
@@ -568,13 +570,13 @@ the east side.
 ======  ======================  =====  ========  ========  ===========  =====
 Memory  Instance                Row    x (um)    y (um)    Orientation  Pins
 ======  ======================  =====  ========  ========  ===========  =====
-W0      ``u_mem_w0.u_regfile``  South  19.602    2.160     MY           East
-W1      ``u_mem_w1.u_regfile``  North  19.602    77.328    MY           East
-W2      ``u_mem_w2.u_regfile``  South  57.024    2.160     R0           West
-W3      ``u_mem_w3.u_regfile``  North  57.024    77.328    R0           West
-H0      ``u_mem_h0.u_regfile``  South  95.958    2.160     MY           East
-H1      ``u_mem_h1.u_regfile``  North  95.958    77.328    MY           East
-S       ``u_mem_s.u_regfile``   South  138.510   2.160     MY           East
+W0      ``u_mem_w0.u_regfile``  South  18.684    2.160     MY           East
+W1      ``u_mem_w1.u_regfile``  North  18.684    71.424    MY           East
+W2      ``u_mem_w2.u_regfile``  South  53.622    2.160     R0           West
+W3      ``u_mem_w3.u_regfile``  North  53.622    71.424    R0           West
+H0      ``u_mem_h0.u_regfile``  South  90.936    2.160     MY           East
+H1      ``u_mem_h1.u_regfile``  North  90.936    71.424    MY           East
+S       ``u_mem_s.u_regfile``   South  131.166   2.160     MY           East
 ======  ======================  =====  ========  ========  ===========  =====
 
 The north row thus holds W1, W3 and H1, and the south row W0, W2, H0 and

@@ -26,7 +26,7 @@ from a clean checkout of commit 1c7db60 (record in
 | Hold at SS, TT and FF | 0 ps | +24.8 ps at SS, +14.8 ps at TT, +7.5 ps at FF |
 | Cost latency, last row read to comparator | 22 cycles | 21 (bench workload) |
 | Block time, two moves per precision | 4,700 cycles | mean 4,415.9 (bench workload), worst 4,582 (`model/enumeration.txt`) |
-| Cells | about 50,000 planned, 150,000 allowed | 66,543 after synthesis (61,379 logic cells), 70,008 placed |
+| Cells | 150,000 allowed (planned size: design specification, section 4.4) | 66,543 after synthesis (61,379 logic cells), 70,008 placed |
 | Outline, die | 1.6:1 rectangle, at most 20,500 um2 | 181.008 x 113.130 um, 1.6000:1, 20,477.4 um2 |
 | Outline, core | 2.16 um inside the die | 176.688 x 108.810 um, 1.6238:1, 19,225.4 um2 |
 | Starting utilization | 56% | 55.9% (59.3% final) |
@@ -42,15 +42,42 @@ from a clean checkout of commit 1c7db60 (record in
 | Coverage | 90% of lines and branches | 99.8% and 98.7% |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 |
 
-The design is **signed off**: run 009 ended `SIGNOFF PASS` with the lock
-check comparing `signoff/fme.limits.toml` with the locked copy beside the
-clone, and its own checks passed. `signoff/pending` is empty.
+Release 1.0 is **signed off**: run 009 ended `SIGNOFF PASS` with the
+lock check comparing `signoff/fme.limits.toml` with the locked copy
+beside the clone, and its own checks passed.
 
-Release 1.0 is this repository at the tag `v1.0`, with run 009's
-database as the release database. `signoff run signoff/fme.toml
---release` on that database ended `SIGNOFF PASS fme: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, the record check
-included (`runs/009-signoff-pass.rst`, section 8).
+`signoff run signoff/fme.toml --release` on run 009's database ended
+`SIGNOFF PASS fme: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, the record check included (`runs/009-signoff-pass.rst`,
+section 8).
+
+## Releases
+
+Each release is named by two commits: the one whose `make signoff`
+built the release database, and the one that holds the records of that
+run. The table below gives them.
+
+| Release | Database commit | Records commit | Run | Verdict |
+|---|---|---|---|---|
+| 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
+| 1.1 | 60a6a67 | | 011 | in progress |
+
+Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`
+in an empty build folder rebuild its database (135 minutes at 8
+threads), and commit f2c367d holds its records. Release 1.1 is built
+the same way from its database commit.
+
+Release 1.1 clocks 127 register banks through clock gates in place of
+their enable multiplexers (design specification, section 4.5). Its RTL
+is frozen at commit f10e6b3, and its synthesized netlist is 54,031
+cells and 8,969.1 um2 (release 1.0: 66,543 and 10,117.2 um2), which
+derives a die of 171.504 x 107.190 um (18,383.5 um2, goal at most
+19,000). The locked bench, coverage (99.8% of lines, 98.4% of
+branches) and mutants (30 of 30, 19 of 20) pass on it. Run 011, one
+`make signoff` from a clean checkout of commit 60a6a67, was still
+running when these lines were written: after detailed routing its
+setup slack at SS was +7.5 ps and its hold +2.1 ps, and the shift ECO
+pass was repairing 27.6 ps of shift hold.
 
 The stage slack table, s00 to s14 and every register outside the
 stages, is `runs/stage_slack.rst`, and the cloned-register list with
@@ -65,25 +92,23 @@ an estimate.
 
 ## Status
 
-RTL freeze is declared at commit efbc89d, and the RTL has not changed
-since. The outline is computed for that netlist at 56% and 1.6:1 on the
-die.
+The release 1.1 RTL is frozen at commit f10e6b3, and the outline is
+derived for its netlist at 56% and 1.6:1 on the die. The targets table
+above is release 1.0's, the last signed-off release.
 
-Closed: the specification, the reference model and its throughput
-enumeration, the full-size RTL, the self-checking testbench with memory
-read counts, coverage and mutants (all in CI), constraints for both
-modes, every stage of the flow from synthesis to GDS with the ECO
-passes, the hand-off views with the project's own checks, the
-integration notes (`doc/integration.rst`), and the sign-off of run 009.
+Closed for release 1.1: the area and power breakdown of release 1.0
+(`runs/010-breakdown.rst`), the clock gating plan in the specification
+with its review (`doc/design_review.rst`, CG-01 to CG-14), the gated
+RTL, its equivalence to release 1.0 for six of seven units
+(`tests/formal/gating.py`), bench, coverage and mutants, the bank gate
+balancing after the clock tree, the shift-mode timing models and the
+view check of the scan arcs (`doc/integration.rst`, section 10), and
+the specification's planned size (section 4.4).
 
-Run 008, the first full run on the 1.6:1 die, failed sign-off on the
-slew of one net after routing (20 pins at 328 ps against 320); the ECO
-pass now splits such a net, and run 009 is that fix
-(`runs/008-outline-1p6.rst`).
-
-Open: nothing in `signoff/pending`. The four surviving mutants are
-proved equivalent at their module's outputs (`doc/verification.rst`);
-the proofs run outside CI.
+Open: run 011 and the release run of 1.1. In `fme_step` the cost table
+is not paired by the equivalence proof (562 of 3,228 cells unproven),
+and the bench's `tables` and `search` runs cover it. `tb/pending` is
+empty.
 
 Flat timing across a hierarchy does not apply: the macro is one flat
 level.
@@ -119,28 +144,33 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | `make cts grt route eco finish views picture` | Clock tree, global and detailed route, ECO, fill and GDS, hand-off views, layout picture |
 | `make signoff` | Every stage to GDS and the hand-off views, the full `signoff` run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the own checks |
 | `make backend-checks` | Four-state check, scan shift simulation, target measurement, stage slack table, clone and chain check, views check |
+| `python3 tests/formal/gating.py` | Equivalence of each gated unit with its release 1.0 RTL |
 | `python3 tests/formal/prove.py N` | Equivalence proof of surviving mutant N |
+| `python3 scripts/breakdown.py --run A=ROOT [--run B=ROOT]` | Area by unit and class and power by unit and group, of one run or two |
+| `python3 scripts/integration_figures.py --run ROOT` | The run figures of the integration notes |
 
-CI took 8.0 minutes (477 s) on a clean clone of commit 1c7db60 with an empty HOME
-(`.ci/run`, exit status 0), with a flow run beside it on the same
-machine.
+CI took 9.5 minutes (572 s) on a clean clone of commit 78db8d1 with an
+empty HOME (`.ci/run`, exit status 0), with a flow run beside it on the
+same machine.
 
 The hand-off views are written to `build/fme/views/`: GDS, LEF, Liberty
 at SS, TT and FF, the netlist, SPEF for each corner, and the SDC of each
-mode. `doc/integration.rst` describes them for the chip team.
+mode. From release 1.1 a shift-mode Liberty model is written for each
+corner beside the functional one. `doc/integration.rst` describes them
+for the chip team.
 
 ## Layout of the repository
 
 | Path | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Top-level testbench, the two-port memory model and its read counters |
+| `tb/` | Top-level testbench, the two-port memory model and its read counters, and the pending list |
 | `model/` | Reference model, throughput enumeration, vector generator |
 | `tests/cases/` | Vectors written by `model/gen_cases.py` |
-| `tests/formal/` | Equivalence proofs of the surviving mutants |
+| `tests/formal/` | Equivalence of the gated units with release 1.0, and proofs of surviving mutants |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the Tcl stages from floorplan on |
-| `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits, pending items |
+| `scripts/` | The project's own checks and report generators |
+| `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Specification, interface, integration notes, design review, verification |
 | `runs/` | Run table, run records, generated tables and the layout pictures |

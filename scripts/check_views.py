@@ -679,9 +679,10 @@ def arc_worst(model, timings, clock, types, kinds, load=None):
 # An input must still meet setup when its data arrive a budget after the
 # clock edge at the latest register, so setup plus that clock latency must
 # fit in the period less the budget and less the setup uncertainty, which
-# the models leave to the chip.  An output must be valid at the pin within
-# its budget of the clock edge at the clock pin, with no credit for the
-# clock tree inside.  Both hold wherever the top level clocks its own
+# the models leave to the chip.  An output must reach the pin a budget
+# before the next edge at the earliest register, so its clock-to-output
+# arc must fit in the period plus that clock latency, less the budget and
+# the setup uncertainty.  Both hold wherever the top level clocks its own
 # registers between those two points.  A port without a clock in the
 # specification (scan) is held to every clock of the mode, since the
 # tester drives both clocks from one source while it shifts.
@@ -690,19 +691,21 @@ def check_budgets(model, ports, figures, exempt):
     problems = []
     margins = {}
 
-    # Latest register clock behind each clock pin, by edge
+    # Latest and earliest register clock behind each clock pin, by edge
     tree = {}
+    early = {}
     for clock in periods:
         if clock not in model["pins"]:
             raise ViewError(f"clock pin {clock} not in the Liberty")
         for edge, table in (("rising", "cell_rise"), ("falling", "cell_fall")):
-            latencies = [table_values(group, model["templates"], None, model["path"]) * model["time"]
-                         for timing in model["pins"][clock][1]
-                         if timing.attr("timing_type") == "max_clock_tree_path"
-                         for group in timing.children(table)]
-            if not latencies:
-                raise ViewError(f"clock pin {clock} has no max_clock_tree_path {table}")
-            tree[clock, edge] = max(latencies)
+            for kind, store, pick in (("max_clock_tree_path", tree, max), ("min_clock_tree_path", early, min)):
+                latencies = [table_values(group, model["templates"], None, model["path"]) * model["time"]
+                             for timing in model["pins"][clock][1]
+                             if timing.attr("timing_type") == kind
+                             for group in timing.children(table)]
+                if not latencies:
+                    raise ViewError(f"clock pin {clock} has no {kind} {table}")
+                store[clock, edge] = pick(latencies)
 
     for name, (direction, timings) in sorted(model["pins"].items()):
         matches = [budget for budget in budgets if fnmatch.fnmatchcase(name, budget[0])]
@@ -731,7 +734,7 @@ def check_budgets(model, ports, figures, exempt):
                         worst = value if worst is None else max(worst, value)
                 what = "setup + clock tree"
             else:
-                limit = output_budget
+                limit = periods[clock] + early[clock, "rising"] - output_budget - uncertainties[clock]
                 worst = arc_worst(model, timings, clock, {"rising_edge", "falling_edge"},
                                   {"cell_rise", "cell_fall"}, load_ff / model["cap"])
                 what = f"clock-to-output at {load_ff:g} fF"

@@ -22,10 +22,11 @@ floorplan database of the frozen outline, which
 ``flow/scripts/floorplan.tcl`` writes for the netlist synthesized at RTL
 freeze. Pins and supply pins
 are not moved by any later stage. Timing, insertion delay, IR drop, scan
-chain and port cell figures were read from run 009, a complete
-``make signoff`` on the frozen outline, whose sign-off run ended
-``SIGNOFF PASS``. Each of those figures is in a table whose introducing
-sentence names run 009.
+chain and port cell figures were read from run 011, the complete
+``make signoff`` of release 1.1 on its frozen outline, whose sign-off
+run ended ``SIGNOFF PASS``, by ``scripts/integration_figures.py``. Each
+of those figures is in a table whose introducing sentence names its
+run.
 
 2 Outline and orientation
 =========================
@@ -122,16 +123,16 @@ The drop is measured inside the macro from its M9 pins, which the
 analysis holds at an ideal supply. The drop of the chip's own grid up to
 those pins adds to it. The limit is 3% of the supply on each rail.
 
-The table below gives the static drop of run 009. The sign-off figure
+The table below gives the static drop of run 011. The sign-off figure
 is at the power of the bench workload at TT (0.7 V). The flow's own
 estimate uses the tool's default activity at SS (0.63 V) and is given
 for comparison, because it shows how far the drop moves with activity.
 
 ===================================  ===========  ====================  ====================
-Analysis (run 009)                   Power        VDD                   VSS
+Analysis (run 011)                   Power        VDD                   VSS
 ===================================  ===========  ====================  ====================
-Sign-off, workload at TT             51.3 mW      10.1 mV (1.45%)       9.0 mV (1.28%)
-Flow estimate, default activity, SS  180 mW       51.0 mV (8.10%)       45.2 mV (7.17%)
+Sign-off, workload at TT             40.9 mW      8.5 mV (1.21%)        8.7 mV (1.24%)
+Flow estimate, default activity, SS  61 mW        13.5 mV (2.14%)       13.0 mV (2.07%)
 Memories in the sign-off power       19.3 mW
 ===================================  ===========  ====================  ====================
 
@@ -144,12 +145,15 @@ Each memory counts as its Liberty power plus 2 mW.
 pin. The ``clk`` tree is built of BUFx12 cells on M4 to M7, and each of
 the 14 memory clock gates hangs on a register leaf beside its memory,
 so the memories are clocked one gate delay after the registers around
-them. ``pclk`` has a small tree of its own.
+them. ``pclk`` has a small tree of its own. The 127 register bank clock gates
+(ICGx4) are sinks of the tree, each with its bank's subtree below it,
+and 55 BUFx2 delay buffers in front of the gates of early banks bring
+each bank toward the mean arrival.
 
 Insertion delay is the arrival of the rising edge from the clock pin,
 midway between its early and late value under the functional SDC's
 derates. The table below was measured with OpenROAD on the final
-database of run 009 with the sign-off parasitics, from an ideal edge at
+database of run 011 with the sign-off parasitics, from an ideal edge at
 the pin. The last column is the mean with the BUFx2_ASAP7_75t_R driver
 that the SDC puts on every input, which is the reference of the port
 budgets in section 6 and the figure the sign-off run reports. The
@@ -161,14 +165,14 @@ Corner  ``clk``      ``clk`` registers   ``clk`` memory      ``pclk``     ``pclk
         mean (ps)    min .. max (ps)     pins min .. max     mean (ps)    min .. max (ps)     clk / pclk (ps)
                                          (ps)
 ======  ===========  ==================  ==================  ===========  ==================  ==================
-SS      202.8        192.2 .. 222.6      247.9 .. 257.7      54.5         52.4 .. 58.4        238.3 / 72.8
-TT      154.3        145.0 .. 168.1      184.9 .. 192.5      41.5         39.5 .. 45.0        175.6 / 53.0
-FF      126.7        117.7 .. 139.4      148.8 .. 155.6      34.3         32.3 .. 37.7        140.2 / 41.9
+SS      304.0        282.9 .. 346.8      258.6 .. 378.6      117.0        112.2 .. 120.2      341.3 / 137.4
+TT      227.7        211.0 .. 259.0      191.8 .. 284.4      86.7         84.1 .. 88.8        250.5 / 99.7
+FF      184.3        170.1 .. 210.4      153.6 .. 231.5      69.6         68.2 .. 71.1        199.1 / 78.6
 ======  ===========  ==================  ==================  ===========  ==================  ==================
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. The next table gives the
-rising-edge values of the run 009 views, with the input capacitance of
+rising-edge values of the run 011 views, with the input capacitance of
 the clock pins. These arcs come from the timing model's own analysis in
 the views step and do not equal the measured figures above.
 
@@ -176,16 +180,16 @@ the views step and do not equal the measured figures above.
 Corner  ``clk`` min .. max    ``pclk`` min .. max   ``clk`` pin  ``pclk`` pin
         (ps)                  (ps)                  (fF)         (fF)
 ======  ====================  ====================  ===========  ============
-SS      187.7 .. 264.3        51.0 .. 60.0          6.74         3.07
-TT      141.9 .. 197.2        38.5 .. 46.1          6.83         3.16
-FF      115.4 .. 159.3        31.5 .. 38.6          6.97         3.30
+SS      253.1 .. 385.7        111.1 .. 122.2        7.15         3.55
+TT      187.9 .. 289.8        83.3 .. 90.1          7.33         3.73
+FF      150.5 .. 235.8        67.6 .. 72.1          7.61         4.01
 ======  ====================  ====================  ===========  ============
 
 For balancing, the chip tree must treat the ``clk`` pin as a sink whose
 registers see the edge one mean insertion delay later. The port budgets
 of section 6 count from that mean arrival, and every register on a port
-path lies within 44 ps of it at every corner (16.2 ps at most in run
-009). The two clocks need no balancing against each other in functional
+path lies within 44 ps of it at every corner (17.8 ps at most in run
+011). The two clocks need no balancing against each other in functional
 mode, because every crossing between them passes a synchronizer or
 carries data held stable across it, and is bounded with no hold check.
 
@@ -226,7 +230,11 @@ budget of 2,000 ps against the clock of its domain.
 --------------------
 
 The table below gives the cell at each port and the first or last
-register, as traced through the final netlist of run 009. Register names
+register, as traced through the final netlist of run 009. In run 011
+the same registers sit behind the ports, the skid buffer, queue and
+result registers on their bank clock gates, whose enables the valid and
+ready inputs reach, and ``res_ready`` is buffered by a
+BUFx3_ASAP7_75t_SL. Register names
 are those of the netlist.
 
 ===================================  =====================  =====================================================
@@ -270,14 +278,14 @@ Inputs that the design ignores have no cell and no load in the macro:
 6.3 Timing at sign-off
 ----------------------
 
-The table below gives the worst slack of run 009 in each mode and
+The table below gives the worst slack of run 011 in each mode and
 corner, in ps.
 
 =====  ========  ========  ========  ========  ========  ========
 Mode   SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
 =====  ========  ========  ========  ========  ========  ========
-func   +3.5      +24.8     +126.9    +14.8     +181.1    +7.5
-shift  +661.6    +24.8     +735.3    +14.8     +776.7    +7.5
+func   +6.8      +23.7     +133.6    +14.4     +186.7    +8.8
+shift  +718.5    +23.7     +775.0    +14.4     +805.6    +8.8
 =====  ========  ========  ========  ========  ========  ========
 
 7 Resets
@@ -333,14 +341,14 @@ must be held low, and ``scan_out`` carries no data.
 
 Chains are stitched by location after placement, so their membership,
 lengths and lockup latches are rebuilt by every run. The chain count and
-pins are fixed. The table below gives the chains of run 009.
+pins are fixed. The table below gives the chains of run 011.
 
 ==========================  ===============================================
-Item (run 009)              Value
+Item (run 011)              Value
 ==========================  ===============================================
-Chain length                513 to 515 flops
-Scan flops on chains        8,218 of 8,218
-Lockup latches              4, on chains 7, 8, 9 and 10 (DLLx1_ASAP7_75t_R)
+Chain length                509 to 518 flops
+Scan flops on chains        8,167 of 8,167
+Lockup latches              3, on chains 8, 9 and 10 (DLLx1_ASAP7_75t_R)
 ==========================  ===============================================
 
 A lockup latch sits where a chain passes from ``clk`` flops to ``pclk``
@@ -491,20 +499,26 @@ and keeps every derate.
 Every setup and clock-to-output arc is held to its port budget. An
 input passes when its setup arc plus the latest clock tree arc fits in
 the period less the input budget and less the setup uncertainty. An
-output passes when its clock-to-output arc at 4 fF is no longer than the
-output budget. The functional models are held to the budgets of section
-6.1. The shift models hold every ``scan_in`` and ``scan_out`` pin to
-the shift budget of 2,000 ps at 10 ns with a 25 ps setup uncertainty,
-against whichever clock its arcs name. The table below gives the least
-margins found on the views written from the run 009 database, in ps.
+output passes when its clock-to-output arc at 4 fF fits in the period
+plus the earliest clock tree arc, less the output budget and less the
+setup uncertainty, so that the data reach the pin a budget ahead of the
+next edge at the registers. The functional models are held to the
+budgets of section 6.1. The shift models hold every ``scan_in`` and
+``scan_out`` pin to the shift budget of 2,000 ps at 10 ns with a 25 ps
+setup uncertainty, against whichever clock its arcs name. The table
+below gives the least margins found on the views of run 011, in ps.
 
 ======  ==================  ==================  ===========  ============
 Corner  Functional inputs   Functional outputs  ``scan_in``  ``scan_out``
 ======  ==================  ==================  ===========  ============
-SS      +12.4 (``s_src``)   +14.4 (``s_win``)   +7,763.2     +1,624.5
-TT      +122.0 (``res``)    +107.3 (``s_win``)  +7,832.6     +1,727.3
-FF      +178.0 (``res``)    +159.8 (``s_win``)  +7,870.8     +1,786.5
+SS      +2.5 (``s_src``)    +117.4 (``res``)    +7,714.4     +7,663.2
+TT      +109.7 (``res``)    +206.7 (``res``)    +7,796.0     +7,765.2
+FF      +166.0 (``res``)    +254.4 (``res``)    +7,840.0     +7,821.0
 ======  ==================  ==================  ===========  ============
+
+The input margin at SS is small because the ``clk`` tree of release 1.1
+is about 100 ps longer than that of release 1.0, whose views had
++12.4 ps on the same inputs.
 
 11 Figures that rest on the memory model
 ========================================
@@ -525,6 +539,7 @@ therefore are estimates:
 The port budgets and the setup, hold and clock-to-output arcs of the
 Liberty views do not depend on the model, because no port path reaches a
 memory without a register between.
-The worst paths of run 009 (setup at SS from ``u_step.center_batch_q``
-into ``u_step.center_col_seen[16]``, hold at FF from ``desc_data[98]``
-into ``u_step.u_queue.entry_q[1][98]``) are not memory paths.
+The worst paths of run 011 (setup at SS from ``u_hfilter.hout_vcoef[42]``
+into ``u_vfilter.vprod_low_s06_q[274]``, hold at FF from
+``u_cost.row_coef_s10_q[25]`` into ``u_cost.block_rows_q[25]``) are not
+memory paths.

@@ -9,47 +9,65 @@ flat hard macro, `fme`, in ASAP7 at 1.125 GHz (889 ps), with seven
 
 ![Routed fme macro, signal layers M2 to M7](runs/fme_final.png)
 
-The picture is the final GDS of run 009, drawn by
+The picture is the final GDS of run 011, drawn by
 `flow/scripts/gds_image.py` (`make picture`) with the signal layers M2
 to M7 only. The seven memories are the areas that only supply straps
 cross, three in the north row and four in the south row.
 
 ## Targets and results
 
-Every figure below comes from run 009, one uninterrupted `make signoff`
-from a clean checkout of commit 1c7db60 (record in
-`runs/009-signoff-pass.rst`), unless its row names another source.
+Every figure below comes from run 011, one uninterrupted `make signoff`
+from a clean checkout of commit 60a6a67 (record in
+`runs/011-release-1p1.rst`), unless its row names another source.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup at SS | 889 ps, slack 0 | +3.5 ps in func (TT +126.9 ps, FF +181.1 ps); shift +661.6 ps |
-| Hold at SS, TT and FF | 0 ps | +24.8 ps at SS, +14.8 ps at TT, +7.5 ps at FF |
+| Core clock, setup at SS | 889 ps, slack 0 | +6.8 ps in func (TT +133.6 ps, FF +186.7 ps); shift +718.5 ps |
+| Hold at SS, TT and FF | 0 ps | +23.7 ps at SS, +14.4 ps at TT, +8.8 ps at FF |
 | Cost latency, last row read to comparator | 22 cycles | 21 (bench workload) |
 | Block time, two moves per precision | 4,700 cycles | mean 4,415.9 (bench workload), worst 4,582 (`model/enumeration.txt`) |
-| Cells | 150,000 allowed (planned size: design specification, section 4.4) | 66,543 after synthesis (61,379 logic cells), 70,008 placed |
-| Outline, die | 1.6:1 rectangle, at most 20,500 um2 | 181.008 x 113.130 um, 1.6000:1, 20,477.4 um2 |
-| Outline, core | 2.16 um inside the die | 176.688 x 108.810 um, 1.6238:1, 19,225.4 um2 |
-| Starting utilization | 56% | 55.9% (59.3% final) |
-| Scan chains | 16, within 10% | 16 chains of 513 to 515 flops, every clone on a chain |
-| SLVT share | at most 32% of cells | 9.4% (6,581 of 70,008) |
+| Cells | 150,000 allowed (planned size: design specification, section 4.4) | 54,031 after synthesis (50,682 logic cells), 62,700 placed |
+| Outline, die | 1.6:1 rectangle, at most 20,500 um2; release 1.1 goal at most 19,000 um2 | 171.504 x 107.190 um, 1.6000:1, 18,383.5 um2 |
+| Outline, core | 2.16 um inside the die | 167.184 x 102.870 um, 1.6252:1, 17,198.2 um2 |
+| Starting utilization | 56% | 55.8% (62.0% final) |
+| Power on the workload at TT | release 1.1 goal at most 51.3 mW (release 1.0) | 40.9 mW: memories 19.3, registers 8.1, logic 6.9, clock tree 6.6 |
+| Scan chains | 16, within 10% | 16 chains of 509 to 518 flops, every gated flop and clone on a chain |
+| SLVT share | at most 32% of cells | 10.7% (6,714 of 62,700) |
 | Pin sides | streams west, result east, APB and clocks north | 0 of 425 pins off their side |
 | Signal layers | M1 to M7 | no signal wire above M7 |
-| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 27.0 ps, port skew 16.2 ps, clock slew 27.7 ps |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 279.8 ps (320), worst load 12.4 fF (23.04), every port buffered |
+| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 63.9 ps, port skew 17.8 ps, clock slew 47.0 ps |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 293.9 ps (320), worst load 14.4 fF (23.04), every port buffered |
 | DRC, LVS | no error beyond a stock block's | 0 and clean |
-| Static IR drop | 3% per rail | VDD 1.45%, VSS 1.28% at 51.3 mW (workload at TT) |
+| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.24% at 40.9 mW (workload at TT) |
 | Bench runs | all pass | 11 of 11, memory reads counted per block |
-| Coverage | 90% of lines and branches | 99.8% and 98.7% |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 |
+| Coverage | 90% of lines and branches | 99.8% and 98.4% |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 |
 
-Release 1.0 is **signed off**: run 009 ended `SIGNOFF PASS` with the
-lock check comparing `signoff/fme.limits.toml` with the locked copy
-beside the clone, and its own checks passed.
+Release 1.1 is **signed off**: run 011 ended `SIGNOFF PASS` with the
+lock check comparing the limits, the testbench and the test cases with
+the locked copies beside the clone, and its own checks passed except the views check, which failed four
+outputs under a rule stricter than the output budget's definition; the
+corrected check passes on the same views (`runs/011-release-1p1.rst`,
+section 8). Against release 1.0
+(run 009) the die is 10.2% smaller (20,477.4 um2 before) and the power
+on the workload 20% lower (51.3 mW before), at the same clock, function
+and bench figures. `tb/pending` is empty.
 
-`signoff run signoff/fme.toml --release` on run 009's database ended
+`signoff run signoff/fme.toml --release` on run 011's database ended
 `SIGNOFF PASS fme: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, the record check included (`runs/009-signoff-pass.rst`,
-section 8).
+levels, faults`, the record check included.
+
+The stage slack table, s00 to s14 and every register outside the
+stages, the bank clock gates in a row of their own, is
+`runs/stage_slack.rst`, and the cloned-register list with each copy's
+loads and chain position is `runs/clone_list.rst`. Both are generated
+from run 011's final database by `make stage-slack` and
+`make clone-chains`.
+
+Setup at SS (+6.8 ps) and hold at FF (+8.8 ps) meet the limits with
+little to spare. The memory timing rests on the register file's
+typical-only model, derated by 10%, so every figure of a memory path is
+an estimate.
 
 ## Releases
 
@@ -60,7 +78,7 @@ run. The table below gives them.
 | Release | Database commit | Records commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
-| 1.1 | 60a6a67 | | 011 | in progress |
+| 1.1 | 60a6a67 | the commit that adds `runs/011-release-1p1.rst` | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 
 Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`
 in an empty build folder rebuild its database (135 minutes at 8
@@ -69,46 +87,25 @@ the same way from its database commit.
 
 Release 1.1 clocks 127 register banks through clock gates in place of
 their enable multiplexers (design specification, section 4.5). Its RTL
-is frozen at commit f10e6b3, and its synthesized netlist is 54,031
-cells and 8,969.1 um2 (release 1.0: 66,543 and 10,117.2 um2), which
-derives a die of 171.504 x 107.190 um (18,383.5 um2, goal at most
-19,000). The locked bench, coverage (99.8% of lines, 98.4% of
-branches) and mutants (30 of 30, 19 of 20) pass on it. Run 011, one
-`make signoff` from a clean checkout of commit 60a6a67, was still
-running when these lines were written: after detailed routing its
-setup slack at SS was +7.5 ps and its hold +2.1 ps, and the shift ECO
-pass was repairing 27.6 ps of shift hold.
-
-The stage slack table, s00 to s14 and every register outside the
-stages, is `runs/stage_slack.rst`, and the cloned-register list with
-each copy's loads and chain position is `runs/clone_list.rst`. Both are
-generated from run 009's final database by `make stage-slack` and
-`make clone-chains`.
-
-Setup at SS (+3.5 ps) and hold at FF (+7.5 ps) meet the limits
-with little to spare. The memory timing rests on the register file's
-typical-only model, derated by 10%, so every figure of a memory path is
-an estimate.
+is frozen at commit f10e6b3.
 
 ## Status
 
 The release 1.1 RTL is frozen at commit f10e6b3, and the outline is
-derived for its netlist at 56% and 1.6:1 on the die. The targets table
-above is release 1.0's, the last signed-off release.
+derived for its netlist at 56% and 1.6:1 on the die.
 
 Closed for release 1.1: the area and power breakdown of release 1.0
 (`runs/010-breakdown.rst`), the clock gating plan in the specification
 with its review (`doc/design_review.rst`, CG-01 to CG-14), the gated
-RTL, its equivalence to release 1.0 for six of seven units
+RTL and its equivalence to release 1.0 for six of seven units
 (`tests/formal/gating.py`), bench, coverage and mutants, the bank gate
 balancing after the clock tree, the shift-mode timing models and the
-view check of the scan arcs (`doc/integration.rst`, section 10), and
-the specification's planned size (section 4.4).
+view check of the scan arcs (`doc/integration.rst`, section 10), the
+specification's planned size (section 4.4), and run 011.
 
-Open: run 011 and the release run of 1.1. In `fme_step` the cost table
-is not paired by the equivalence proof (562 of 3,228 cells unproven),
-and the bench's `tables` and `search` runs cover it. `tb/pending` is
-empty.
+Open: in `fme_step` the cost table is not paired by the equivalence
+proof (562 of 3,228 cells unproven), and the bench's `tables` and
+`search` runs cover it. `tb/pending` is empty.
 
 Flat timing across a hierarchy does not apply: the macro is one flat
 level.
@@ -117,13 +114,14 @@ level.
 
 `make signoff` in a clean checkout rebuilds every result from synthesis
 to the GDS, the hand-off views, the full `signoff` run and the own
-checks. Run 009 took 135 minutes at 8 threads
-(`FLOW_THREADS=8`, the default) and about 23 GB of memory at its peak,
-in the detailed routing of the ECO passes. At a fixed thread count the databases repeat
-exactly (runs 008 and 009 gave the same MD5 sums up to the routed
-database). With the locked limits in the folder beside the checkout that
-`signoff lock` reads, the lock check compares them; without, it is not
-applicable.
+checks. Run 011 took 205 minutes at 8 threads (`FLOW_THREADS=8`,
+the default), 82 of them in detailed routing and 52 in the shift ECO
+pass, and about 21 GB of memory at its peak. Run 009 (release 1.0) took
+135 minutes. At a fixed thread count the databases repeat exactly (runs
+008 and 009 gave the same MD5 sums up to the routed database). With the
+locked limits, testbench and cases in the folder beside the checkout
+that `signoff lock` reads, the lock check compares them; without, it is
+not applicable.
 
 ## Tools
 

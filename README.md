@@ -78,7 +78,7 @@ run. The table below gives them.
 | Release | Database commit | Records commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
-| 1.1 | 60a6a67 | the commit that adds `runs/011-release-1p1.rst` | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
+| 1.1 | 60a6a67 | 7b1b3ed | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 
 Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`
 in an empty build folder rebuild its database (135 minutes at 8

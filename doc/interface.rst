@@ -105,22 +105,30 @@ descriptors.
 
 The descriptor holds these fields.
 
-===========  =======  ==========================================================
-Bits         Field    Meaning
-===========  =======  ==========================================================
-15:0         mv_col   Integer vector, column, eighth samples, signed, low 3 bits 0
-31:16        mv_row   Integer vector, row
-47:32        p0_col   Predictor 0, column, eighth samples, signed
-63:48        p0_row   Predictor 0, row
-79:64        p1_col   Predictor 1, column
-95:80        p1_row   Predictor 1, row
-97:96        filt_x   Horizontal kernel set: 0 regular, 1 smooth, 2 sharp, 3 reserved
-99:98        filt_y   Vertical kernel set
-115:100      lambda   Lambda, unsigned
-116          use_def  1: use LAMBDA_DEFAULT in place of lambda
-124:117      tag      Returned with the result
-127:125      (none)   Ignored
-===========  =======  ==========================================================
+===========  =============  ==========================================================
+Bits         Field          Meaning
+===========  =============  ==========================================================
+15:0         mv_col         Integer vector, column, eighth samples, signed, low 3 bits 0
+31:16        mv_row         Integer vector, row
+47:32        p0_col         Predictor 0, column, eighth samples, signed
+63:48        p0_row         Predictor 0, row
+79:64        p1_col         Predictor 1, column
+95:80        p1_row         Predictor 1, row
+97:96        filt_x         Horizontal kernel set: 0 regular, 1 smooth, 2 sharp, 3 reserved
+99:98        filt_y         Vertical kernel set
+115:100      lambda         Lambda, unsigned
+116          use_def        1: use LAMBDA_DEFAULT in place of lambda
+124:117      tag            Returned with the result
+125          quarter_only   1: end the search after the quarter-sample precision
+127:126      (none)         Ignored
+===========  =============  ==========================================================
+
+``quarter_only`` is for frames that do not allow high-precision motion
+vectors (design specification, section 2.2). The predictors should then
+be rounded to quarter samples before they are written, as AV1's motion
+vector prediction process rounds them, because the unit uses them as
+given. The bit is not checked for the malformed test, and a malformed
+block's result is the same with either value.
 
 The descriptor port holds a two-entry queue. ``desc_ready`` is low while
 it is full.

@@ -51,12 +51,26 @@ offset.
 5. If a neighbor wins, it becomes the center and the move count of the
    precision rises by one. The precision ends when the center wins, when
    the batch is empty, or after the third move.
-6. After the eighth-sample precision the block ends. The result is the
-   center's vector and cost.
+6. After the eighth-sample precision the block ends. A block whose
+   descriptor has ``quarter_only`` set ends after the quarter-sample
+   precision instead, and no eighth-sample position is costed. The
+   result is the center's vector and cost.
 
 Skipping a costed position cannot change the outcome, because the center
 is always the cheapest position costed so far, so a revisited position
 can never win.
+
+``quarter_only`` serves frames whose ``allow_high_precision_mv`` is 0.
+In such a frame AV1 codes every motion vector difference in whole
+quarter samples, and the motion vector prediction process rounds every
+candidate to quarter samples (AV1 Bitstream and Decoding Process
+Specification, the motion vector component syntax and the
+``lower_mv_precision`` process). With the bit set, every costed offset
+is a multiple of 2, so both components of the result are even. The
+predictors and the rate tables are used as given. Rounding the
+predictors to quarter samples is left to whatever builds the
+descriptor, as in AV1. A block with the bit clear is searched exactly
+as in release 1.1.
 
 2.3 Prediction
 --------------

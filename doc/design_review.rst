@@ -268,7 +268,73 @@ table below gives each finding and its cover.
        unchanged.
      - ``tests/formal/gating.py``, bench
 
-4 Notes
+4 Quarter-sample search review
+==============================
+
+The release 1.2 change (descriptor bit 125, ``quarter_only``) was
+reviewed from the requirements and the change's plan alone, by working
+through it the center winning at half sample, two queued descriptors
+with different bits, a malformed descriptor with the bit set, a core
+reset in mid-block, the result's low bits, the new flops' clock, gate
+and scan position, and shift mode. The table below gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 12 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - QS-01
+     - The plan said that a block ending at quarter sample goes to LOAD
+       without halving the step, while the netlist change keeps the
+       halving and forces only the next state. The step register would
+       then differ (2 against 1) between RTL and netlist.
+     - High
+     - The RTL changes only the state register's next state, and the
+       step update is release 1.1's in both. Nothing reads the step
+       register in LOAD or IDLE, and each start loads it with 4.
+     - ``tests/formal/eco_equiv.py``, sign-off ``equiv``
+   * - QS-02
+     - Each scan flop inverts, so a flop added to a chain changes the
+       chain's length and parity. Expected data from release 1.1's
+       chains would be wrong.
+     - Medium
+     - The shift simulation traces the chains from the ECO netlist on
+       every run.
+     - ``scripts/scan_shift_sim.sh``
+   * - QS-03
+     - A new ``clk`` flop inserted next to a lockup latch or between two
+       ``pclk`` flops would feed a ``pclk`` flop with no lockup.
+     - Low
+     - A new flop is inserted only between two consecutive ``clk``
+       flops of one chain, with no latch between them.
+     - ECO script, shift-mode hold
+   * - QS-04
+     - A malformed descriptor with the bit set and a fraction in its
+       vector returns that vector, whose components can be odd, against
+       the plan's claim that every result is even.
+     - Low
+     - The specification limits the even result to searched blocks and
+       states that a malformed block returns its vector as given.
+     - ``test=quarter``
+   * - QS-05
+     - Release 1.1 ignored bit 125, so a producer that set it would now
+       get a quarter-sample search.
+     - Low
+     - The interface specification tells producers to clear the bit.
+       Bits 127:126 stay ignored.
+     - ``test=quarter``
+
+The review also noted that the change adds logic to the state
+register's next state, which ends a long path, and that the new
+register has no reset and must not make the four-state check see an
+unknown control output. Both are checked after the ECO (sign-off timing
+and ``scripts/xcheck.sh``).
+
+5 Notes
 =======
 
 The following points were raised without a failing case:

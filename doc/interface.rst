@@ -128,7 +128,9 @@ vectors (design specification, section 2.2). The predictors should then
 be rounded to quarter samples before they are written, as AV1's motion
 vector prediction process rounds them, because the unit uses them as
 given. The bit is not checked for the malformed test, and a malformed
-block's result is the same with either value.
+block's result is the same with either value. Release 1.1 ignored bit
+125, so a producer written for it must clear the bit, or its blocks will
+end after the quarter-sample precision.
 
 The descriptor port holds a two-entry queue. ``desc_ready`` is low while
 it is full.

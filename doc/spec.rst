@@ -66,7 +66,9 @@ quarter samples, and the motion vector prediction process rounds every
 candidate to quarter samples (AV1 Bitstream and Decoding Process
 Specification, the motion vector component syntax and the
 ``lower_mv_precision`` process). With the bit set, every costed offset
-is a multiple of 2, so both components of the result are even. The
+is a multiple of 2, so both components of a searched block's result
+are even. A malformed block returns the descriptor's vector as given,
+whatever the bit. The
 predictors and the rate tables are used as given. Rounding the
 predictors to quarter samples is left to whatever builds the
 descriptor, as in AV1. A block with the bit clear is searched exactly

@@ -10,12 +10,13 @@ CONFIG  := signoff/fme.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model cases bench mutants coverage ci ci-signoff signoff clean
+.PHONY: all model cases bench mutants coverage ci ci-signoff ci-eco signoff clean
 
 all: flow
 
 include flow.mk
 include backend.mk
+include eco.mk
 
 # --------------------------------------------------------------------
 # Reference model and test vectors
@@ -47,18 +48,26 @@ coverage:
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-ci: ci-signoff ci-flow
+# The release 1.2 bench on the patched RTL
+ci-eco: $(ECO_PATCHED)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco-ci
+
+ci: ci-signoff ci-eco ci-flow
 
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
 
-# The own checks run whatever the command's verdict, and either failure
+# One run rebuilds release 1.1 and signs it off again, which compares
+# its figures with the recorded ones, then applies the release 1.2 ECO
+# and signs that off with the own checks on the ECO database.  Every
+# step runs whatever the verdict of the one before, and any failure
 # fails the target.
-signoff: flow backend
+signoff: flow backend eco-views eco-picture
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
-	$(MAKE) backend-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff-full || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:

@@ -441,6 +441,41 @@ Run 010 measured the enable logic of the release 1.0 netlist at
 bank. The goal of release 1.1 is a die of at most 19,000 um2 and a
 power on the workload at TT of at most 51.3 mW, the release 1.0 figure.
 
+4.6 Quarter-only search
+-----------------------
+
+Release 1.2 adds the ``quarter_only`` bit (section 2.2) as a functional
+ECO on the routed database of release 1.1, whose RTL and scripts stay
+frozen. The RTL change is a patch to ``fme_step``, kept in ``eco/``, and
+the table below lists what it adds.
+
+==========================================  ==========================================================
+Logic                                       Function
+==========================================  ==========================================================
+``u_queue.entry_q`` bit 125, both entries   Bit 125 of each queued descriptor, on the entry's gate
+``cur_quarter``                             The block's bit, loaded at start on the current-block gate
+``final_step``                              ``step == 1``, or ``step == 2`` with ``cur_quarter`` set
+==========================================  ==========================================================
+
+``final_step`` replaces ``step == 1`` in the two places where the
+controller ends a block, after a batch that the center wins or after
+the third move (DECIDE), and on an empty batch (FORM). Every other
+register, the step and move counts included, is updated as in release
+1.1, so the step still halves once more as the block ends. Nothing
+reads the step between LOAD and the next start, which sets it to 4.
+Release 1.1's synthesis removed the queue's bit 125, which nothing read.
+
+In the netlist the change is one term on bit 0 of the state register.
+The state's next value is FORM (8) exactly where a quarter-sample
+precision ends without ending the block, which is where the step's next
+value is 1 while the step is 2. With ``cur_quarter`` set the next value
+becomes LOAD (9), which differs from FORM in bit 0 alone. The ECO adds
+this term as four gates beside the state register, copies the bit-124
+slice of the queue and of the current block for bit 125, and puts the
+three new flops on scan chains (section 6). A block with the bit
+clear runs exactly as in release 1.1, so the cycle model, the cost
+latency and every figure of the locked workload are unchanged.
+
 5 Clocks and resets
 ===================
 
@@ -496,6 +531,12 @@ the flow, and each chain crosses a clock domain at most once, through a
 lockup latch. The reset synchronizers are kept off the chains, and
 ``test_mode`` gives the tester direct control of both resets. Clock gates
 take ``scan_en`` as their test enable.
+
+The release 1.2 ECO puts each of its new flops on the chain of the
+nearest ``clk`` flop whose SI is fed by another ``clk`` flop, just ahead
+of it, so no new flop passes a lockup latch. Each chain then inverts its
+data once more per new flop, and the shift simulation traces the chains
+from the final netlist on every run.
 
 7 Physical design
 =================

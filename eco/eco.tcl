@@ -197,18 +197,19 @@ connect $quarter D [copy_cone [pin_net $current_template D] 0]
 # End after the quarter-sample precision
 # ====================================================================
 
-# The step halves to 1 exactly where the eighth-sample precision would
-# begin, and the state's next value is then FORM (8).  With cur_quarter
-# set, that next value becomes LOAD (9), which differs in bit 0 alone:
-#   d0' = d0 | (quarter & step == 2 & step_next == 1 & next == FORM)
+# The step's next value is 1 while the step is 2 exactly where a
+# quarter-sample precision ends (DECIDE with no move, or FORM with an
+# empty batch), and the state's next value is then FORM (8) unless the
+# core is in reset.  With cur_quarter set it becomes LOAD (9), which
+# differs in bit 0 alone:
+#   next0' = next0 | (quarter & ~rst & step == 2 & step_next == 1)
+# The state's own next value arrives too late to qualify the term, so
+# the reset is formed again from the synchronizer, as in fme_reset_sync.
 # Flop D pins carry the next value and QN the inverted present one.
-set state {}
-set state_next {}
-foreach bit {0 1 2 3} {
-  set flop [find_register "u_step.state_q\[$bit\]"]
-  lappend state $flop
-  lappend state_next [pin_net $flop D]
-}
+set state0 [find_register {u_step.state_q[0]}]
+set next0  [pin_net $state0 D]
+report_checks -path_delay max -scenes slow -to [get_pins "[$state0 getName]/D"] -digits 1 >> $reports/start.rpt
+
 set step_present_n {}
 set step_next {}
 foreach bit {0 1 2} {
@@ -216,12 +217,41 @@ foreach bit {0 1 2} {
   lappend step_present_n [pin_net $flop QN]
   lappend step_next [pin_net $flop D]
 }
-lassign $state_next      next0 next1 next2 next3
 lassign $step_present_n  step0_n step1_n step2_n
 lassign $step_next       step_next0 step_next1 step_next2
 set quarter_n [pin_net $quarter QN]
-set state0 [lindex $state 0]
-report_checks -path_delay max -scenes slow -to [get_pins "[$state0 getName]/D"] -digits 1 >> $reports/start.rpt
+
+# The buffered pin behind a port
+proc port_buffer_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    error "eco: $port has no single buffer"
+  }
+  return [pin_net [[lindex $iterms 0] getInst] Y]
+}
+
+# rst = test_mode ? ~rst_n : (sync_q & delayed_q)
+set sync_n    [pin_net [find_register {u_core_reset.sync_q}] QN]
+set delayed_n [pin_net [find_register {u_core_reset.delayed_q}] QN]
+set test_mode [port_buffer_net test_mode]
+set rst_pin_n [port_buffer_net rst_n]
+
+set both [new_inst NOR2x1_ASAP7_75t_R eco_quarter_reset_sync]
+connect $both A $sync_n
+connect $both B $delayed_n
+connect $both Y [new_net eco_quarter_reset_sync_y]
+
+set bypass [new_inst NAND2x1_ASAP7_75t_R eco_quarter_reset_bypass]
+connect $bypass A $test_mode
+connect $bypass B $rst_pin_n
+connect $bypass Y [new_net eco_quarter_reset_bypass_y]
+
+set reset [new_inst OA21x2_ASAP7_75t_R eco_quarter_reset]
+connect $reset A1 $test_mode
+connect $reset A2 [pin_net $both Y]
+connect $reset B  [pin_net $bypass Y]
+connect $reset Y  [new_net eco_quarter_reset_y]
 
 # quarter & step[1] & ~step_next[2]
 set term_a [new_inst NOR3x1_ASAP7_75t_R eco_quarter_end_a]
@@ -230,19 +260,17 @@ connect $term_a B $step1_n
 connect $term_a C $step_next2
 connect $term_a Y [new_net eco_quarter_end_a_y]
 
-# ~step_next[1] & ~next[2] & ~next[1]
-set term_b [new_inst NOR3x1_ASAP7_75t_R eco_quarter_end_b]
+# ~step_next[1] & ~rst
+set term_b [new_inst NOR2x1_ASAP7_75t_R eco_quarter_end_b]
 connect $term_b A $step_next1
-connect $term_b B $next2
-connect $term_b C $next1
+connect $term_b B [pin_net $reset Y]
 connect $term_b Y [new_net eco_quarter_end_b_y]
 
-# ~step[2] & ~step[0] & step_next[0] & next[3]
-set term_c [new_inst AND4x1_ASAP7_75t_R eco_quarter_end_c]
+# ~step[2] & ~step[0] & step_next[0]
+set term_c [new_inst AND3x1_ASAP7_75t_R eco_quarter_end_c]
 connect $term_c A $step2_n
 connect $term_c B $step0_n
 connect $term_c C $step_next0
-connect $term_c D $next3
 connect $term_c Y [new_net eco_quarter_end_c_y]
 
 set merge [new_inst AO31x2_ASAP7_75t_R eco_quarter_end]
@@ -252,10 +280,6 @@ connect $merge A3 [pin_net $term_c Y]
 connect $merge B  $next0
 connect $merge Y  [new_net eco_quarter_next0]
 connect $state0 D [pin_net $merge Y]
-
-foreach cell [list $term_a $term_b $term_c $merge] {
-  $cell setLocation {*}[$state0 getLocation]
-}
 
 puts "ECO: [llength $added] cells added"
 

@@ -119,9 +119,13 @@ def rate_index(a):
 # Field layouts
 # ====================================================================
 
+# Bits 127:126 are ignored by the unit and carried only so that a case
+# file can set them
 Descriptor = namedtuple(
     "Descriptor",
-    "mv_col mv_row p0_col p0_row p1_col p1_row filt_x filt_y lam use_def tag")
+    "mv_col mv_row p0_col p0_row p1_col p1_row filt_x filt_y lam use_def tag "
+    "quarter_only spare",
+    defaults=(0, 0))
 
 
 def decode_descriptor(word):
@@ -136,7 +140,9 @@ def decode_descriptor(word):
         filt_y=(word >> 98) & 3,
         lam=(word >> 100) & 0xFFFF,
         use_def=(word >> 116) & 1,
-        tag=(word >> 117) & 0xFF)
+        tag=(word >> 117) & 0xFF,
+        quarter_only=(word >> 125) & 1,
+        spare=(word >> 126) & 3)
 
 
 def encode_descriptor(desc):
@@ -151,6 +157,8 @@ def encode_descriptor(desc):
     word |= (desc.lam & 0xFFFF) << 100
     word |= (desc.use_def & 1) << 116
     word |= (desc.tag & 0xFF) << 117
+    word |= (desc.quarter_only & 1) << 125
+    word |= (desc.spare & 3) << 126
     return word
 
 
@@ -401,13 +409,13 @@ Search = namedtuple(
     "best candidates moves batches empty pass_sum period")
 
 
-def search(mv_col, mv_row, choose):
+def search(mv_col, mv_row, choose, quarter_only=False):
     """Diamond search with the cycle model of the block schedule.
 
     choose(center, batch) returns the winning offset, where batch is a
     list of (direction, offset) in issue order. Every cost and decision
     of the block comes through it, so the schedule follows from the
-    winners alone.
+    winners alone. A quarter_only search stops after step size 2.
     """
     memories = HRowMemories()
     costed = set()
@@ -439,7 +447,8 @@ def search(mv_col, mv_row, choose):
     moves = []
 
     # batches by precision
-    for step in STEP_SIZES:
+    steps = STEP_SIZES[:2] if quarter_only else STEP_SIZES
+    for step in steps:
         count = 0
         while True:
             offsets = {"up": (0, -step), "left": (-step, 0),
@@ -522,7 +531,8 @@ def run_block(desc, window, source, rate_row, rate_col, lambda_default,
 
     cost = CostFunction(desc, window, source, rate_row, rate_col,
                         lambda_default)
-    found = search(desc.mv_col, desc.mv_row, cost_chooser(cost))
+    found = search(desc.mv_col, desc.mv_row, cost_chooser(cost),
+                   desc.quarter_only)
     dx, dy = found.best
     word = encode_result(desc.mv_col + dx, desc.mv_row + dy, cost(dx, dy),
                          desc.tag, 0)
@@ -623,6 +633,49 @@ def self_check():
     assert len(plain.candidates) == 13
     assert plain.pass_sum == 128 + 3 * (184 + 184 + 128 + 128)
     assert plain.period == 2000 + 4 * (LATENCY - 2)
+
+    # quarter_only and the ignored bits through the descriptor word
+    marked = good._replace(quarter_only=1, spare=2)
+    word = encode_descriptor(marked)
+    assert word >> 125 == 0b101 and decode_descriptor(word) == marked
+    assert decode_descriptor(word & ~(1 << 125)) == marked._replace(
+        quarter_only=0)
+
+    # a malformed block ignores quarter_only
+    for desc in (good._replace(filt_x=3), good._replace(mv_col=65)):
+        for flags in ((False, False), (True, False)):
+            words = {run_block(desc._replace(quarter_only=bit), window,
+                               source, [0] * 32, [0] * 32, 0, *flags).result
+                     for bit in (0, 1)}
+            assert len(words) == 1
+
+    # shortest quarter_only search: three batches, no eighth sample
+    plain = search(0, 0, lambda center, batch: center, quarter_only=True)
+    assert plain.moves == (0, 0) and plain.batches == 3
+    assert len(plain.candidates) == 9
+    assert plain.pass_sum == 128 + 2 * (184 + 184 + 128 + 128)
+    assert plain.period == 1376 + 3 * (LATENCY - 2)
+
+    # quarter_only is the full search cut before its eighth-sample batches
+    rates = ([2 * i for i in range(32)], [3 * i for i in range(32)])
+    for filt_x, filt_y, dx, dy in ((1, 2, 3, -5), (0, 0, -7, 7),
+                                   (2, 1, 5, 1), (2, 2, -1, -8)):
+        target = predict(window, filt_x, filt_y, dx, dy)
+        desc = Descriptor(-16376, 800, -16370, 790, -16383, 812,
+                          filt_x, filt_y, 24, 0, 9)
+        full = run_block(desc, window, target, *rates, 0)
+        cut = run_block(desc._replace(quarter_only=1), window, target,
+                        *rates, 0)
+        count = len(cut.candidates)
+        assert full.candidates[:count] == cut.candidates
+        assert cut.moves == full.moves[:2]
+        assert all(c.dx % 2 == 0 and c.dy % 2 == 0 for c in cut.candidates)
+        assert all(c.dx % 2 or c.dy % 2 for c in full.candidates[count:])
+        best = decode_result(cut.result)
+        assert best["mv_col"] % 2 == 0 and best["mv_row"] % 2 == 0
+        assert best["cost"] == min(cut.costs[k][0] for k in cut.costs)
+        assert cut.period == cut.pass_sum + cut.batches * (LATENCY - 2) \
+            + cut.empty
     return True
 
 

@@ -91,26 +91,18 @@ periods went unchecked.
 3 Applying the changes
 ======================
 
-The patched testbench is built in a copy, from the repository root.
-The release 1.2 change to ``fme_step`` is applied to the copy of
-``rtl/`` in the same way.
+``make eco-src`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and
+applies ``rtl.patch`` and ``tb.patch`` there. ``design.json`` in this
+folder describes the patched copy, with ``eco/cases`` added to the
+bench data and ``+test=quarter`` to the plusargs, and
+``signoff/fme_1p2.toml`` names it. ``make eco-bench`` runs the lock,
+design and bench checks of that configuration, and ``make ci`` runs its
+coverage and mutants as well.
 
 .. code-block:: sh
 
-   mkdir -p build/eco
-   cp -r rtl tb build/eco/
-   (cd build/eco && patch -p1 < "$OLDPWD/eco/tb.patch")
-
-A design description for the copy is ``design.json`` with the RTL and
-testbench paths moved to ``build/eco``, ``eco/cases`` added to the
-bench data and ``+test=quarter`` added to the plusargs. A sign-off
-configuration that includes ``signoff/fme.limits.toml``, names that
-description and gives the register file model of ``build/eco/tb``
-runs it.
-
-.. code-block:: sh
-
-   signoff run build/eco/fme.toml -j 4 --only design,bench --out build/signoff-bench-eco
+   make eco-src
+   make eco-bench
 
 4 Results
 =========

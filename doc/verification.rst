@@ -360,29 +360,36 @@ pair equal by induction over five cycles (``equiv_simple``,
 ``equiv_induct``). Arrays that release 1.0 wrote at a variable index are
 words of an inferred memory there, and separate registers here, so the
 script aliases each entry to its word before pairing. A wrong alias can
-only leave cells unproven. The table below gives the result on the
-release 1.1 RTL.
+only leave cells unproven.
 
-=======  =====  =================  ==========================================
+The cost table of ``fme_step`` (``table_value_q``, four units of 17
+entries of 8 bits) is a two-dimensional array, which release 1.0
+inferred as one memory word of 544 bits. In that word unit 0 is in the
+low 136 bits and the units run upwards, while the gated text packs unit
+0 at the top of its wire. The 17 entries of a unit run the same way in
+both. The script therefore aliases the word in four slices of 136 bits,
+unit ``u`` of the word to unit ``3 - u`` of the wire (``WORD_ARRAYS`` in
+the script). With one alias of the whole word, as for the
+one-dimensional arrays, the table's 544 bits and the 18 bits of the
+sums read from it stay unproven (562 cells).
+
+The table below gives the result on the release 1.1 RTL. The run took
+6.0 minutes of wall-clock time on one core.
+
+=======  =====  =================  ======
 Unit     Gates  Equivalence cells  Result
-=======  =====  =================  ==========================================
+=======  =====  =================  ======
 hfilter  10     2,078              Proved
 vfilter  5      3,435              Proved
 cost     8      1,685              Proved
 skid     1      35                 Proved
 loader   1      793                Proved
 apb      7      1,306              Proved
-step     13     3,228              562 unproven, so the run fails
-=======  =====  =================  ==========================================
+step     13     3,228              Proved
+=======  =====  =================  ======
 
-In ``fme_step`` the cost table (``table_value_q``, four units of 17
-entries) is a two-dimensional array, which release 1.0 inferred as one
-memory word of 544 bits. No mapping of its bits to the 68 gated entries
-that was tried paired them, so the table's 544 bits and the 18 bits of
-the sums read from it stay unproven. The table's function is covered by
-the ``tables`` and ``search`` runs of the bench. Changing one gate's
-enable in ``fme_cost`` to the next stage's valid flag made the cost
-proof fail with 669 unproven cells.
+Changing one gate's enable in ``fme_cost`` to the next stage's valid
+flag made the cost proof fail with 669 unproven cells.
 
 7 Scope
 =======

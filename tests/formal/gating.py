@@ -27,6 +27,12 @@ UNITS = {
     "apb":     ["rtl/fme_pkg.sv", "rtl/fme_sync.sv", "rtl/fme_apb.sv"],
 }
 
+# Two-dimensional arrays that release 1.0 inferred as a single memory
+# word, with their outer size. The word holds outer entry 0 in its low
+# bits, while the gated text packs it at the top. The inner entries
+# run the same way in both.
+WORD_ARRAYS = {"table_value_q": 4}
+
 GATE = re.compile(
     r"fme_register_gate\s+(?P<name>\w+)\s*\(\s*"
     r"\.clk\s*\((?P<clock>\w+)\)\s*,\s*"
@@ -93,9 +99,14 @@ def memory_aliases(top, gold_files, gate_files, work):
         for index, width, wire in entries:
             if width * count != gate[array] or index >= count:
                 sys.exit(f"FAIL {top}: {wire} ({width} bits) does not fit {array} ({gate[array]} bits)")
-            low = (count - 1 - index) * width
             lines.append(f"add -wire \\{wire} {width}")
-            lines.append(f"connect -set \\{wire} \\{array}[{low + width - 1}:{low}]")
+            outer = WORD_ARRAYS.get(array, 1) if count == 1 else 1
+            part = width // outer
+            for slice_index in range(outer):
+                low = ((count - 1 - index) * outer + outer - 1 - slice_index) * part
+                word_low = slice_index * part
+                lines.append(f"connect -set \\{wire}[{word_low + part - 1}:{word_low}] "
+                             f"\\{array}[{low + part - 1}:{low}]")
     return "\n".join(lines)
 
 

@@ -103,9 +103,9 @@ balancing after the clock tree, the shift-mode timing models and the
 view check of the scan arcs (`doc/integration.rst`, section 10), the
 specification's planned size (section 4.4), and run 011.
 
-Open: in `fme_step` the cost table is not paired by the equivalence
-proof (562 of 3,228 cells unproven), and the bench's `tables` and
-`search` runs cover it. `tb/pending` is empty.
+The equivalence proof now pairs the cost table of `fme_step` as well,
+so all seven gated units are proved equal to release 1.0 (Brioude-FME
+functional verification, section 6). `tb/pending` is empty.
 
 Flat timing across a hierarchy does not apply: the macro is one flat
 level.

@@ -391,12 +391,136 @@ step     13     3,228              Proved
 Changing one gate's enable in ``fme_cost`` to the next stage's valid
 flag made the cost proof fail with 669 unproven cells.
 
-7 Scope
+7 Equivalence of release 1.2
+============================
+
+7.1 Method
+----------
+
+Release 1.2 adds descriptor bit 125, ``quarter_only`` (design
+specification, section 2.2). The change is confined to ``fme_step`` and
+is kept as a patch against the release 1.1 RTL, ``eco/rtl.patch``. With
+the bit at 0 every block must be searched exactly as in release 1.1
+(commit 60a6a67). One command proves this for each unit of section 6
+and for the top.
+
+.. code-block:: sh
+
+   python3 tests/formal/eco_equiv.py
+
+The script takes the release 1.1 RTL from git, applies the patch to a
+copy, and maps the register gates of both back to load enables as in
+section 6. In ``fme_step`` and the top, ``desc_data[125]`` is held at 0
+on both sides. Each unit is flattened, and Yosys pairs the registers by
+name and proves every pair equal by induction over five cycles. The
+units other than the top are proved a second time by a miter of the two
+sides in which every register starts at zero. ABC's signal
+correspondence (``&scorr``) reduces each miter to a constant 0, which
+SAT confirms. Where it does not, PDR decides, and a PDR run longer than
+600 s fails. The run prints ``PASS`` or ``FAIL`` per unit and a summary
+line, and it exits non-zero on any unproven cell, failed invariant or
+undecided miter.
+
+In the top, the seven memory wrappers are removed from both sides.
+Their pins become outputs that are compared, and their read data become
+inputs shared by both sides, so any memory content is covered.
+
+The patched ``fme_step`` has one register with no counterpart in
+release 1.1, ``cur_quarter``. Bit 125 of the two queue entries is
+present on both sides, because the RTL stores it even where nothing
+reads it, so it is paired. An induction from a free state could start
+``cur_quarter`` at 1. Before pairing, the script therefore proves with
+``sat -tempinduct`` that ``cur_quarter`` and bit 125 of both entries
+are 0 in every cycle. They are 0 in the start of zeros, and one cycle
+from any state in which they are 0 keeps them at 0. ``cur_quarter``
+alone is not inductive, because an entry can hold a 1 for any number of
+cycles. Only after this proof is ``cur_quarter`` tied to 0 on the
+patched side. The script then checks that every register of the patched
+side has a counterpart on the same clock net. The miter takes the
+patched side without the tie, so signal correspondence has to find the
+invariant itself.
+
+7.2 Assumptions
+---------------
+
+The proof rests on the conditions in the table below.
+
+===============================================  ====================================
+Condition                                        Needed for
+===============================================  ====================================
+``desc_data[125]`` is 0 in every cycle           The claim of release 1.1 behaviour
+Every register starts at zero                    Base case of the invariant and of
+                                                 the miters
+A register gate loads its bank exactly when its  Gates mapped to load enables
+enable is high, with ``scan_en`` low             (section 6)
+The ``pclk`` and ``clk`` registers step          ``fme_apb`` and the top, whose
+together                                         models have one clock
+===============================================  ====================================
+
+``cur_quarter`` and the queue entries have no reset. A start with their
+bit 125 at 1 is not covered. The argument that a reset makes that start
+harmless (``cur_quarter`` is loaded at every block start before it is
+read, and an entry is written before it is read) was not proved.
+
+7.3 Results
+-----------
+
+The table below gives the result of one run on the patched RTL. Both
+sides are gated texts, so no memory alias is needed, and the cell
+counts differ a little from section 6.
+
+=======  =================  =============  =========  =======  ====
+Unit     Equivalence cells  Register bits  Induction  Miter    Time
+=======  =================  =============  =========  =======  ====
+hfilter  2,088              1,696          Proved     Proved   19 s
+vfilter  3,440              3,015          Proved     Proved   50 s
+cost     1,693              1,247          Proved     Proved   9 s
+skid     39                 22             Proved     Proved   0 s
+loader   801                281            Proved     Proved   3 s
+step     3,278              2,219          Proved     Proved   41 s
+apb      1,376              1,262          Proved     Proved   3 s
+fme      17,121             12,034         Proved     Not run  93 s
+=======  =================  =============  =========  =======  ====
+
+The run took 104 s of wall-clock time, with four units at a time on
+four cores. The invariant was proved in ``fme_step`` and in the top.
+The cost table, which section 6 has to alias against the memory word of
+release 1.0, is the same array on both sides here and is among the
+proved cells of ``step``.
+
+Signal correspondence does not reduce the top's miter. Run once outside
+the script, it left 15,988 of the miter's 16,134 registers after 8
+minutes, and a bounded check from the start of zeros found no mismatch
+in 19 cycles (300 s). The top therefore rests on its equivalence cells
+and the invariant.
+
+7.4 Failing inputs
+------------------
+
+Two wrong copies of the patch, kept outside the repository, were run
+through the script. In the first, ``final_step`` takes the inverse of
+``cur_quarter``, so a block with the bit clear ends after the
+quarter-sample precision. The other six units pass, and the run
+fails in the two that hold the step controller and exits with 1.
+
+.. code-block:: text
+
+   FAIL step: 3278 equivalence cells, 1 unproven, first state_q[0] (77 s)
+   FAIL fme: 17121 equivalence cells, 1 unproven, first u_step.state_q[0] (375 s)
+   eco equivalence: FAIL, 2 of 8 units (step, fme), 391 s
+
+In the second, ``head_quarter`` is tied to 1. The invariant then fails
+in ``step`` and ``fme``, and neither unit reaches its pairing. With the
+correct patch, the pairing check bypassed and ``cur_quarter`` left
+untied, ``step`` leaves one cell unproven (``state_q[0]``), so the
+invariant is needed.
+
+8 Scope
 =======
 
 The results above come from Verilator runs of the RTL and from the
-proofs of sections 5.2 and 6. Gate-level simulation, timing and the physical
-checks were not run for this document. The mutant figures are for the
+proofs of sections 5.2, 6 and 7. Gate-level simulation, timing and the
+physical checks were not run for this document. The mutant figures are for the
 default seed only. The proofs cover the modules named in section 5.2,
 from a start of zeros, and rest on the consumer conditions given there.
 Mutant 27 was also applied by hand to a copy of the RTL kept out of the

@@ -143,6 +143,7 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | `make signoff` | Every stage to GDS and the hand-off views, the full `signoff` run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the own checks |
 | `make backend-checks` | Four-state check, scan shift simulation, target measurement, stage slack table, clone and chain check, views check |
 | `python3 tests/formal/gating.py` | Equivalence of each gated unit with its release 1.0 RTL |
+| `python3 tests/formal/eco_equiv.py` | Equivalence of the release 1.2 patch (`eco/rtl.patch`) with release 1.1, descriptor bit 125 held at 0, for each unit and the top |
 | `python3 tests/formal/prove.py N` | Equivalence proof of surviving mutant N |
 | `python3 scripts/breakdown.py --run A=ROOT [--run B=ROOT]` | Area by unit and class and power by unit and group, of one run or two |
 | `python3 scripts/integration_figures.py --run ROOT` | The run figures of the integration notes |

@@ -193,6 +193,20 @@ branches not reached are the test-mode arms of the reset synchronizer,
 the scan arm of the memory wrapper's assertion, that default arm, and a
 malformed result waiting behind a result not yet taken.
 
+For release 1.2 the testbench is patched like the RTL, and both
+patches are kept in ``eco/``. The patched testbench searches a
+``quarter_only`` block at step sizes 4 and 2 only, draws the bit in a
+third of the random blocks from a generator of its own, and adds a
+twelfth run, ``quarter``, with 16 golden blocks from the Python model
+and directed blocks (``eco/README.rst``). On the release 1.2 RTL its
+twelve runs pass, with 99.78 % of lines (895 of 897), 98.41 % of
+branches (310 of 315), 30 of 30 mutants and 19 of 20 control mutants.
+No drawn mutant lies in the changed logic, so twelve mutants of that
+logic were made by hand in a copy, and the ``quarter`` run fails on
+each of them. The locked testbench draws bits 127:125 at random, which
+release 1.1 ignored, so on the release 1.2 RTL it fails the runs whose
+random blocks draw bit 125. It stays the bench of release 1.1.
+
 5 Surviving mutants
 ===================
 

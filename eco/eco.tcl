@@ -79,11 +79,15 @@ proc new_net {name} {
   return $net
 }
 
-proc new_inst {master_name name} {
+# Incremental global routing wants every cell placed, so a new cell
+# starts on top of a neighbour and is legalized later.
+proc new_inst {master_name name near} {
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} { error "eco: no cell $master_name" }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   if {$inst eq "NULL"} { error "eco: cannot create $name" }
+  $inst setLocation {*}[$near getLocation]
+  $inst setPlacementStatus PLACED
   lappend ::added $inst
   return $inst
 }
@@ -124,11 +128,10 @@ proc copy_cone {net depth} {
   }
   set name "eco_quarter_$::eco_index"
   incr ::eco_index
-  set copy [new_inst [[$cell getMaster] getName] $name]
+  set copy [new_inst [[$cell getMaster] getName] $name $cell]
   foreach {pin source} $inputs { connect $copy $pin $source }
   set result [new_net "${name}_y"]
   connect $copy [[$driver getMTerm] getName] $result
-  $copy setLocation {*}[$cell getLocation]
   dict set net_map $net $result
   return $result
 }
@@ -136,13 +139,20 @@ proc copy_cone {net depth} {
 # A copy of a scan flop under a new name, on the same clock and scan
 # enable
 proc copy_flop {template name} {
-  set flop [new_inst [[$template getMaster] getName] $name]
+  set flop [new_inst [[$template getMaster] getName] $name $template]
   connect $flop CLK [pin_net $template CLK]
   connect $flop SE  [pin_net $template SE]
   connect $flop QN  [new_net "${name}_qn"]
-  $flop setLocation {*}[$template getLocation]
   return $flop
 }
+
+# ====================================================================
+# Edits
+# ====================================================================
+
+# The router tracks every net that changes from here on.
+remove_fillers
+global_route -start_incremental
 
 # ====================================================================
 # Descriptor bit 125 in the queue and the current block
@@ -232,48 +242,49 @@ proc port_buffer_net {port} {
 }
 
 # rst = test_mode ? ~rst_n : (sync_q & delayed_q)
-set sync_n    [pin_net [find_register {u_core_reset.sync_q}] QN]
+set sync_flop [find_register {u_core_reset.sync_q}]
+set sync_n    [pin_net $sync_flop QN]
 set delayed_n [pin_net [find_register {u_core_reset.delayed_q}] QN]
 set test_mode [port_buffer_net test_mode]
 set rst_pin_n [port_buffer_net rst_n]
 
-set both [new_inst NOR2x1_ASAP7_75t_R eco_quarter_reset_sync]
+set both [new_inst NOR2x1_ASAP7_75t_R eco_quarter_reset_sync $sync_flop]
 connect $both A $sync_n
 connect $both B $delayed_n
 connect $both Y [new_net eco_quarter_reset_sync_y]
 
-set bypass [new_inst NAND2x1_ASAP7_75t_R eco_quarter_reset_bypass]
+set bypass [new_inst NAND2x1_ASAP7_75t_R eco_quarter_reset_bypass $sync_flop]
 connect $bypass A $test_mode
 connect $bypass B $rst_pin_n
 connect $bypass Y [new_net eco_quarter_reset_bypass_y]
 
-set reset [new_inst OA21x2_ASAP7_75t_R eco_quarter_reset]
+set reset [new_inst OA21x2_ASAP7_75t_R eco_quarter_reset $sync_flop]
 connect $reset A1 $test_mode
 connect $reset A2 [pin_net $both Y]
 connect $reset B  [pin_net $bypass Y]
 connect $reset Y  [new_net eco_quarter_reset_y]
 
 # quarter & step[1] & ~step_next[2]
-set term_a [new_inst NOR3x1_ASAP7_75t_R eco_quarter_end_a]
+set term_a [new_inst NOR3x1_ASAP7_75t_R eco_quarter_end_a $state0]
 connect $term_a A $quarter_n
 connect $term_a B $step1_n
 connect $term_a C $step_next2
 connect $term_a Y [new_net eco_quarter_end_a_y]
 
 # ~step_next[1] & ~rst
-set term_b [new_inst NOR2x1_ASAP7_75t_R eco_quarter_end_b]
+set term_b [new_inst NOR2x1_ASAP7_75t_R eco_quarter_end_b $state0]
 connect $term_b A $step_next1
 connect $term_b B [pin_net $reset Y]
 connect $term_b Y [new_net eco_quarter_end_b_y]
 
 # ~step[2] & ~step[0] & step_next[0]
-set term_c [new_inst AND3x1_ASAP7_75t_R eco_quarter_end_c]
+set term_c [new_inst AND3x1_ASAP7_75t_R eco_quarter_end_c $state0]
 connect $term_c A $step2_n
 connect $term_c B $step0_n
 connect $term_c C $step_next0
 connect $term_c Y [new_net eco_quarter_end_c_y]
 
-set merge [new_inst AO31x2_ASAP7_75t_R eco_quarter_end]
+set merge [new_inst AO31x2_ASAP7_75t_R eco_quarter_end $state0]
 connect $merge A1 [pin_net $term_a Y]
 connect $merge A2 [pin_net $term_b Y]
 connect $merge A3 [pin_net $term_c Y]
@@ -290,9 +301,6 @@ puts "ECO: [llength $added] cells added"
 # Each new cell starts at the mean of the pins that it connects to,
 # leaving out the clock and scan enable nets, and is then legalized
 # with every start cell locked.
-remove_fillers
-global_route -start_incremental
-
 foreach cell $added {
   set x_sum 0
   set y_sum 0

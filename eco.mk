@@ -94,6 +94,7 @@ $(ECO_RUN)/ready: $(ECO_PATCHED)
 	ln -sfn $(CURDIR)/$(ECO_SRC)/tb $(ECO_RUN)/tb
 	ln -sfn $(CURDIR)/$(FLOW_BUILD)/floorplan $(ECO_RUN_FME)/floorplan
 	ln -sfn $(CURDIR)/$(ECO_BUILD)/synth $(ECO_RUN_FME)/synth
+	ln -sfn $(CURDIR)/build/signoff-eco $(ECO_RUN)/build/signoff-full
 	touch $@
 
 # --------------------------------------------------------------------

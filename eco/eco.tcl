@@ -374,14 +374,57 @@ proc scan_feeder {inst} {
   return NULL
 }
 
-# Each new flop goes into the nearest chain just ahead of a clk flop
-# whose feeder is a clk flop too, so that no lockup latch is passed.
+# Each new flop follows its template on the template's chain: the
+# template's QN feeds the new flop's SI on the same clock net, and the
+# new flop's QN takes over the template's path to the next SI, hold
+# buffers and all, so both hops keep the timing of the one they replace.
+# Where the template ends a chain or is followed by a latch or a pclk
+# flop, the flop goes ahead of the nearest clk flop whose feeder is a
+# clk flop, so no lockup latch is passed.
+proc chain_successor {template} {
+  set queue [list [pin_net $template QN]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      set name [[$cell getMaster] getName]
+      if {[string match SDFH* $name] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list $cell [first_hop $template $iterm]]
+      }
+      if {[regexp {^(BUF|HB)} $name] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend queue [pin_net $cell Y]
+      }
+    }
+  }
+  return {}
+}
+
+# The pin on the template's QN net that starts the path to an SI pin
+proc first_hop {template si} {
+  set pin $si
+  while {[$pin getNet] ne [pin_net $template QN]} {
+    set driver [[driver_of [$pin getNet]] getInst]
+    set pin [$driver findITerm A]
+  }
+  return $pin
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $added} { lappend scan_flops $inst }
 }
 set scan_report [open $reports/scan.rpt w]
-foreach flop [list $entry1 $entry0 $quarter] {
+foreach {flop template} [list $entry1 $entry1_template $entry0 $entry0_template $quarter $current_template] {
+  set successor [chain_successor $template]
+  if {[llength $successor] && [clock_port [lindex $successor 0]] eq "clk" && [clock_port $template] eq "clk"} {
+    lassign $successor next hop
+    connect $flop SI [pin_net $template QN]
+    connect [$hop getInst] [[$hop getMTerm] getName] [pin_net $flop QN]
+    puts $scan_report "[$flop getName] after [$template getName], ahead of [$next getName]"
+    continue
+  }
+
   lassign [$flop getLocation] fx fy
   set best ""
   set best_distance 0

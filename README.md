@@ -79,6 +79,7 @@ run. The table below gives them.
 |---|---|---|---|---|
 | 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1 | 60a6a67 | 7b1b3ed | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
+| 1.2 | not yet | not yet | none | ECO developed, no release run |
 
 Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`
 in an empty build folder rebuild its database (135 minutes at 8
@@ -106,6 +107,32 @@ specification's planned size (section 4.4), and run 011.
 The equivalence proof now pairs the cost table of `fme_step` as well,
 so all seven gated units are proved equal to release 1.0 (Brioude-FME
 functional verification, section 6). `tb/pending` is empty.
+
+### Release 1.2, in progress
+
+Release 1.2 adds descriptor bit 125, `quarter_only`, which ends the
+search after the quarter-sample precision for frames that do not allow
+high-precision vectors (design specification, sections 2.2 and 4.6).
+It is made as a functional ECO on release 1.1's routed database: the
+release 1.1 RTL, bench and scripts stay as they are, and `eco/` holds
+the RTL and bench patches, the new case file and the ECO script
+`eco/eco.tcl`. `signoff/fme_1p2.toml` signs the ECO off against the
+same limits, with a `[frozen]` table against release 1.1's final
+database and a goal of at most 100 added cells. `make signoff` now
+rebuilds release 1.1, signs it off again, applies the ECO and signs
+that off with the own checks on the ECO database.
+
+Done so far: the change's plan and review (`doc/design_review.rst`,
+QS-01 to QS-05), the model and case generator (worst quarter-only
+block 3,081 cycles), the patched bench with its twelfth run `quarter`
+(12 of 12 runs, coverage 99.78% and 98.41%, mutants 30 of 30 and 19 of
+20), the equivalence of the patched RTL with bit 125 held at 0 to
+release 1.1 for every unit and the top (`tests/formal/eco_equiv.py`),
+and the ECO script. On the stitched database of a release 1.1 rebuild,
+sign-off's `equiv` passed on the patched netlist against the synthesis
+of the patched RTL, and `frozen` passed with the patch's cells listed.
+No `make signoff` of release 1.2 has run yet, so release 1.2 is not
+signed off; `runs/012-eco-trial.rst` gives what the trial reached.
 
 Flat timing across a hierarchy does not apply: the macro is one flat
 level.
@@ -135,12 +162,14 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | Command | Does |
 |---|---|
 | `.ci/run` | The CI test: `make -j4 ci` |
-| `make ci` | Lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its constraint checks in both modes, `signoff --early` on the placed and stitched database, and the floorplan and scan target check |
+| `make ci` | Lock, design, bench, mutants and coverage checks of release 1.1 and of the patched release 1.2 RTL and bench, and beside them the flow through global placement with its constraint checks in both modes, `signoff --early` on the placed and stitched database, and the floorplan and scan target check |
 | `make bench` | The eleven bench runs through `signoff` |
 | `make model cases` | Throughput enumeration and test vectors |
 | `make place clone stitch image` | Synthesis, floorplan, scan swap, placement, cloning, stitching, picture |
 | `make cts grt route eco finish views picture` | Clock tree, global and detailed route, ECO, fill and GDS, hand-off views, layout picture |
-| `make signoff` | Every stage to GDS and the hand-off views, the full `signoff` run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the own checks |
+| `make signoff` | Release 1.1 to GDS and its views and its `signoff` run, then the release 1.2 ECO, its views, its `signoff` run (`SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv`) and the own checks on the ECO database |
+| `make eco-src eco-bench` | The patched RTL and bench in `build/eco/src`, and the lock, design and bench checks of release 1.2 |
+| `make eco-patch eco-views` | The ECO on release 1.1's final database, then fill, GDS and the hand-off views in `build/eco/run` |
 | `make backend-checks` | Four-state check, scan shift simulation, target measurement, stage slack table, clone and chain check, views check |
 | `python3 tests/formal/gating.py` | Equivalence of each gated unit with its release 1.0 RTL |
 | `python3 tests/formal/eco_equiv.py` | Equivalence of the release 1.2 patch (`eco/rtl.patch`) with release 1.1, descriptor bit 125 held at 0, for each unit and the top |
@@ -148,9 +177,11 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | `python3 scripts/breakdown.py --run A=ROOT [--run B=ROOT]` | Area by unit and class and power by unit and group, of one run or two |
 | `python3 scripts/integration_figures.py --run ROOT` | The run figures of the integration notes |
 
-CI took 9.5 minutes (572 s) on a clean clone of commit 78db8d1 with an
-empty HOME (`.ci/run`, exit status 0), with a flow run beside it on the
-same machine.
+CI took 18.1 minutes (1,087 s) on a clean clone of commit e3b2463 with
+an empty HOME (`.ci/run`, exit status 0), with a detailed routing run
+and a proof run beside it on the same machine. Commit 78db8d1 took
+572 s without the release 1.2 checks and under a lighter load, so the
+two times do not isolate the cost of those checks.
 
 The hand-off views are written to `build/fme/views/`: GDS, LEF, Liberty
 at SS, TT and FF, the netlist, SPEF for each corner, and the SDC of each

@@ -72,16 +72,20 @@ $(ECO_ROUTED).odb $(ECO_ROUTED).spef &: $(call stamps,$(FINAL_ODB) $(FINAL_SPEF)
 
 # The release's timing ECO, functional mode then shift mode, in the
 # run folder.  It passes a database through when its mode is met, and
-# otherwise can only meet violating paths, which are the new ones.
+# otherwise can only meet violating paths, which are the new ones.  A
+# pass-through copies the SPEF with its old date, so both outputs are
+# touched, or a later make would take the pass for out of date.
 $(ECO_FUNC_PASS).odb $(ECO_FUNC_PASS).spef &: $(ECO_RUN)/ready $(call stamps,$(ECO_ROUTED).odb $(ECO_ROUTED).spef flow/scripts/eco.tcl $(BACKEND_COMMON))
 	cd $(ECO_RUN) && ECO_MODE=func ECO_INPUT=$(CURDIR)/$(ECO_ROUTED).odb ECO_SPEF=$(CURDIR)/$(ECO_ROUTED).spef \
 	  ECO_OUTPUT=$(CURDIR)/$(ECO_FUNC_PASS) $(OPENROAD_RUN) flow/scripts/eco.tcl > $(CURDIR)/$(@D)/eco_func.log 2>&1 \
 	  || { tail -20 $(CURDIR)/$(@D)/eco_func.log; exit 1; }
+	touch $(ECO_FUNC_PASS).odb $(ECO_FUNC_PASS).spef
 
 $(ECO_PATCH_ODB): $(ECO_RUN)/ready $(call stamps,$(ECO_FUNC_PASS).odb $(ECO_FUNC_PASS).spef flow/scripts/eco.tcl constraints/fme_shift.sdc $(BACKEND_COMMON))
 	cd $(ECO_RUN) && ECO_MODE=shift ECO_INPUT=$(CURDIR)/$(ECO_FUNC_PASS).odb ECO_SPEF=$(CURDIR)/$(ECO_FUNC_PASS).spef \
 	  ECO_OUTPUT=$(CURDIR)/$(basename $@) $(OPENROAD_RUN) flow/scripts/eco.tcl > $(CURDIR)/$(@D)/eco_shift.log 2>&1 \
 	  || { tail -20 $(CURDIR)/$(@D)/eco_shift.log; exit 1; }
+	touch $@ $(basename $@).spef
 
 # --------------------------------------------------------------------
 # Run folder
@@ -114,7 +118,9 @@ eco-views: eco-finish
 eco-picture: eco-finish
 	$(ECO_RUN_MAKE) picture
 
-eco-checks: eco-views
+# The checks read what eco-views wrote and rebuild nothing, so that the
+# sub-make of make signoff leaves every database alone.
+eco-checks:
 	$(ECO_RUN_MAKE) backend-checks
 
 # --------------------------------------------------------------------

@@ -309,9 +309,11 @@ and scan position, and shift mode. The table below gives the findings.
      - A new ``clk`` flop inserted next to a lockup latch or between two
        ``pclk`` flops would feed a ``pclk`` flop with no lockup.
      - Low
-     - A new flop is inserted only between two consecutive ``clk``
-       flops of one chain, with no latch between them.
-     - ECO script, shift-mode hold
+     - Each new flop follows the ``clk`` flop that it copies on that
+       flop's chain and clock net, and takes over its path to the next
+       scan input, which must be a ``clk`` flop. Otherwise it goes ahead
+       of the nearest ``clk`` flop fed by a ``clk`` flop.
+     - ``eco/eco.tcl`` scan report, shift-mode hold
    * - QS-04
      - A malformed descriptor with the bit set and a fraction in its
        vector returns that vector, whose components can be odd, against

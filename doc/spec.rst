@@ -533,8 +533,8 @@ lockup latch. The reset synchronizers are kept off the chains, and
 take ``scan_en`` as their test enable.
 
 The release 1.2 ECO puts each of its new flops on the chain of the
-nearest ``clk`` flop whose SI is fed by another ``clk`` flop, just ahead
-of it, so no new flop passes a lockup latch. Each chain then inverts its
+flop that it copies, right after it and on the same clock net, so no
+new flop passes a lockup latch. Each chain then inverts its
 data once more per new flop, and the shift simulation traces the chains
 from the final netlist on every run.
 

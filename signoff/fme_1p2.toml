@@ -13,12 +13,23 @@ synth = "build/eco/synth/fme_synth.v"
 odb   = "build/eco/run/build/fme/final/fme_final.odb"
 gds   = "build/eco/run/build/fme/final/fme_final.gds"
 
-# Release 1.1's final database, rebuilt in the same run
+# Release 1.1's final database, rebuilt in the same run.  The patch's
+# three flops join the clock tree, bit 0 of the state register takes
+# the end term, and the flop after each new one on its chain takes its
+# scan input from it.
 [frozen]
 start  = "build/fme/final/fme_final.odb"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports", "logic"]
-except = []
-reason = "none yet"
+except = [
+  "u_step.u_queue.entry_q[125]*",
+  "u_step.u_queue.entry_q[253]*",
+  "u_step.cur_quarter*",
+  "u_step.state_q[0]",
+  "u_step.cur_tag[5]",
+  "u_step.u_queue.in_ready",
+  "u_step.visited_q[26][7]",
+]
+reason = "the patch adds bit 125 of both queue entries and cur_quarter on their banks' gated clocks, changes the next state of u_step.state_q[0] by the end term, and the flops after the new ones on their chains (u_step.cur_tag[5], u_step.u_queue.in_ready, u_step.visited_q[26][7]) now take their scan input from them"
 
 # Release 1.1 goals, which the ECO keeps: the die, and no more power
 # on the workload than release 1.0 (51.3 mW at TT)

@@ -16,7 +16,7 @@ The release 1.2 ECO was then developed on the stitched, routed and final
 databases of that build, and run on its final database by hand, stage by
 stage, with the recipes of ``eco.mk``. This is a trial. It is not the
 single ``make signoff`` from a clean checkout that a release needs, and
-the stages after the ECO were not all reached (section 6).
+the stages after the ECO were not all reached (section 7).
 
 The machine was shared with the bench, proof and CI runs of the same
 work, so the stage times below are longer than those of run 011.
@@ -116,12 +116,68 @@ own passes touch their outputs. The release 1.1 rule in
 unchanged. The log of release 1.1's functional pass in the rebuilt
 folder was overwritten by the stopped run.
 
-5 Sign-off
-==========
+5 Release 1.1 sign-off on the rebuilt database
+==============================================
 
-To be completed from the run's reports.
+``signoff run signoff/fme.toml -j 4`` ran on the rebuilt release 1.1
+database from the working checkout, beside the ECO's detailed routing, and
+ended ``SIGNOFF PASS fme: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` after 3,694 s. A selection of its lines is
+given below, with times in seconds from the start of the run.
 
-6 Not run
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 83 s
+   PASS  lvs          7 of 7 items passed, 437 s
+   PASS  slack        36 of 36 items passed, 1018 s
+   PASS  clocks       16 of 16 items passed, 1831 s
+   PASS  bench        15 of 15 items passed, 2667 s
+   PASS  power        4 of 4 items passed, 2687 s
+   PASS  equiv        6 of 6 items passed, 2872 s
+   PASS  ir           2 of 2 items passed, 3016 s
+   PASS  routing      6 of 6 items passed, 3199 s
+   PASS  rtl          7 of 7 items passed, 3396 s
+   PASS  gatesim      22 of 22 items passed, 3497 s
+
+   PASS  drc          3 of 3 items passed, 3562 s
+   PASS  mutants      2 of 2 items passed, 3694 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each of the 15 figures that run 011 recorded for ``fme`` in
+``runs/signoff.csv`` equals this run's figure to the digits recorded
+there (setup, hold, areas, power 40.89 mW, wire length 282,088 um and
+the rest), so release 1.1 rebuilds from its scripts.
+
+6 ECO stage
+===========
+
+The ECO stage started at 14:33 UTC on the final database. It added 18
+cells, legalized them with a largest move of 11.0 um, and left 40 nets
+to route. Pin access took about 17 minutes, and the first pass of
+detailed routing over the whole die ended with 516 violations around
+the rerouted nets. The router was still in its first optimization
+iteration (589 violations at 30%) when this record was written, about
+65 minutes after the stage started.
+
+On the same machine the release 1.1 shift ECO pass, which reroutes 359
+nets, needed 90 minutes of detailed routing in the rebuild, against 44
+in run 011, so the machine ran about half as fast as in run 011. A
+whole ``make signoff`` of release 1.2 will therefore take about four
+to five hours on an unloaded machine: release 1.1 to its views (about
+three hours), its sign-off run, and the ECO with its views, sign-off
+and own checks.
+
+7 Not run
 =========
 
-To be completed.
+The ECO's functional and shift timing passes, its fill, GDS and views,
+the sign-off run of ``signoff/fme_1p2.toml`` on the ECO database (its
+``frozen`` check with the exceptions listed, ``equiv`` against the
+patched synthesis, timing and the rest) and the own checks on the ECO
+database (scan shift simulation, four-state check, views check, stage
+slack table, clone list, targets) were not reached. The stage slack
+table and the clone list in ``runs/`` stay those of run 011. No figure
+of release 1.2's layout is claimed here beyond those of sections 3, 4
+and 6.

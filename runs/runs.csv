@@ -10,3 +10,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells
 009-signoff-pass,2026-12-20,final (GDS and views; sign-off run SIGNOFF PASS; release run),3.5,0,7.5,0,0,9335.8,70008
 010-breakdown,2026-12-21,analysis of run 009 files (no flow stage),,,,,,10117.2,
 011-release-1p1,2026-12-21,final (GDS and views; sign-off run SIGNOFF PASS; release run),6.8,0,8.8,0,0,8606.3,62700
+012-eco-trial,2026-12-21,ECO detailed routing not finished at the record; release 1.1 rebuilt and SIGNOFF PASS (29) with its run 011 figures,6.8,0,8.8,0,0,8606.3,62700

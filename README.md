@@ -131,6 +131,10 @@ release 1.1 for every unit and the top (`tests/formal/eco_equiv.py`),
 and the ECO script. On the stitched database of a release 1.1 rebuild,
 sign-off's `equiv` passed on the patched netlist against the synthesis
 of the patched RTL, and `frozen` passed with the patch's cells listed.
+In run 012 release 1.1 was rebuilt from a fresh clone and signed off
+again (`SIGNOFF PASS`, 29 passed, every recorded figure equal to run
+011's), and the ECO on its final database added 18 cells and 40 nets to
+route; its detailed routing had not ended when the record was written.
 No `make signoff` of release 1.2 has run yet, so release 1.2 is not
 signed off; `runs/012-eco-trial.rst` gives what the trial reached.
 

@@ -10,13 +10,14 @@ CONFIG  := signoff/fme.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model cases bench mutants coverage ci ci-signoff ci-eco signoff clean
+.PHONY: all model cases bench mutants coverage ci ci-signoff ci-eco ci-apb signoff clean
 
 all: flow
 
 include flow.mk
 include backend.mk
 include eco.mk
+include apb.mk
 
 # --------------------------------------------------------------------
 # Reference model and test vectors
@@ -52,22 +53,26 @@ ci-signoff:
 ci-eco: $(ECO_PATCHED)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco-ci
 
-ci: ci-signoff ci-eco ci-flow
+# The release 1.1.1 bench on the patched RTL
+ci-apb: $(APB_PATCHED)
+	$(SIGNOFF) run $(APB_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-apb-ci
+
+ci: ci-signoff ci-apb ci-eco ci-flow
 
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
 
 # One run rebuilds release 1.1 and signs it off again, which compares
-# its figures with the recorded ones, then applies the release 1.2 ECO
-# and signs that off with the own checks on the ECO database.  Every
-# step runs whatever the verdict of the one before, and any failure
-# fails the target.
-signoff: flow backend eco-views eco-picture
+# its figures with the recorded ones, then applies the release 1.1.1
+# ECO and signs that off with the own checks on the ECO database.
+# Every step runs whatever the verdict of the one before, and any
+# failure fails the target.
+signoff: flow backend apb-views apb-picture
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff-full || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(SIGNOFF) run $(APB_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-apb || status=1; \
+	$(MAKE) apb-checks || status=1; \
 	exit $$status
 
 clean:

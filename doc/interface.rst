@@ -239,10 +239,18 @@ form a short packet, which ends with a framing error at its tlast.
 
 An APB access during a core reset gets PSLVERR and writes nothing, if
 the APB side sees the reset before it starts the access. The APB side's
-view of the core reset lags the core by up to three ``pclk`` cycles. An
-access already started when the core reset arrives completes normally
-after the reset ends, because the core takes the held request again. A
-repeated write carries the same value.
+view of the core reset lags the core by up to three ``pclk`` cycles.
+
+An access already started when the core reset arrives completes
+normally, during the reset or after it. The core takes the request once,
+because a core reset does not clear a request that the core has seen,
+and its acknowledge and read data hold until the APB side has taken
+them. A read returns the register as it stood on the ``clk`` edge at
+which the core took the request. For STATUS that is its value before the
+reset, or with the sticky bits and ``busy`` cleared if the reset had
+acted by then. A read whose PREADY rises less than two ``pclk`` cycles
+after ``rst_n`` falls always returns the value from before the reset. A
+write is applied once, a table write during the reset too.
 
 7.2 APB reset
 -------------

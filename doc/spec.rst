@@ -522,6 +522,13 @@ Core reset view                    clk to pclk           Two-flop synchronizer
 Reset pins                         outside to domain     Reset synchronizer
 =================================  ====================  ==========================
 
+A core reset clears the core half of the APB handshake only while the
+synchronized request is low, and the request synchronizer has no reset
+of its own. An access in flight is then taken once, and the acknowledge
+and the read data hold until the request has fallen, so the read data
+are stable for at least two ``pclk`` cycles before the APB side samples
+them, whatever the core reset does.
+
 6 Test
 ======
 

@@ -12,9 +12,11 @@ Brioude-FME hard macro integration
 ``fme`` is one flat hard macro in ASAP7, placed 32 times on the
 transcoder die, four in each of the eight encoder cores. It runs on two
 clocks, ``clk`` at 889 ps and ``pclk`` at 10 ns, asynchronous to each
-other. Signal pins sit on the die edges on M4 and M5, and the supply pins
-are M9 straps over the whole macro. Ports, fields and registers are given
-in the Brioude-FME interface specification, and function, floorplan and
+other. Either clock may run slower, provided that ``clk`` runs at least
+as fast as ``pclk`` (design specification, section 5.1). Signal pins sit
+on the die edges on M4 and M5, and the supply pins are M9 straps over
+the whole macro. Ports, fields and registers are given in the
+Brioude-FME interface specification, and function, floorplan and
 clocking in the Brioude-FME design specification.
 
 The outline, pin and supply pin figures below were read from the
@@ -307,11 +309,13 @@ Core     ``rst_n``      ``clk``     3 cycles or more  ``s_win_tready``, ``s_src_
 APB      ``presetn``    ``pclk``    3 cycles or more  ``apb_pready``
 =======  =============  ==========  ================  ========================================
 
-The ready and valid outputs fall one cycle before the logic behind them
-is reset, and both are released together. The testbench checks that the
-core outputs are low from the fourth ``clk`` edge of the reset to the
-third edge after its release, and that PREADY is low from the fourth
-``pclk`` edge of the reset.
+The core outputs are low at every ``clk`` edge from the fourth after
+``rst_n`` falls through the third after it rises, both included, so the
+first transfer after a core reset can complete on the fourth edge after
+``rst_n`` rises. They fall one cycle before the logic behind them is
+reset, and both are released together. The testbench checks the core
+outputs over that span, and that PREADY is low from the fourth ``pclk``
+edge of the reset.
 
 At power-up the sequence is as follows.
 

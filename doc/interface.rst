@@ -64,9 +64,9 @@ not be read otherwise.
 
 A window is 24 x 24 samples, rows and columns -4..19 around the block's
 integer position, already padded at frame edges. It is sent row by row,
-top first, as 96 beats of six samples. Beat ``n`` holds row ``n / 4`` and
-columns ``6 * (n % 4) - 4`` to ``6 * (n % 4) + 1``. Sample ``j`` of a beat
-is in bits ``10 * j + 9 .. 10 * j``, and bits 63..60 are ignored.
+top first, as 96 beats of six samples. Beat ``n`` holds row ``n / 4 - 4``
+and columns ``6 * (n % 4) - 4`` to ``6 * (n % 4) + 1``. Sample ``j`` of a
+beat is in bits ``10 * j + 9 .. 10 * j``, and bits 63..60 are ignored.
 ``s_win_tlast`` is high on beat 95 alone.
 
 2.2 Source
@@ -94,10 +94,23 @@ No tlast on the last beat                Packet ends there with a framing error,
 A packet with a framing error still fills its buffer and pairs with a
 descriptor, and that block is malformed.
 
+A packet of the right length that lacks only its tlast takes the
+producer's next packet with it, whose beats are dropped. A packet of the
+right length with an extra tlast inside it becomes two packets. Either
+case leaves the stream out of step with the descriptors, and every later
+block is searched with another block's window or source, without the
+error bit, until a core reset. When six blocks are sent with such an
+error in the second, three later results are for another block's data,
+and with a lost tlast the sixth descriptor gets no result. After a
+framing error, shown by the error bit of the result and by win_err or
+src_err in STATUS, the core must be reset and the producers restarted at
+a common block boundary (section 7.1).
+
 Each stream has two buffers, so the next window and source load while a
-block is searched. ``tready`` falls once two whole packets of the stream
-have been taken and not yet released by their blocks, so at most 192
-window beats and 128 source beats are taken ahead of their
+block is searched. A block releases its window and source buffers when
+its result is loaded. ``tready`` falls once two whole packets of the
+stream have been taken and not yet released by their blocks, so at most
+192 window beats and 128 source beats are taken ahead of their
 descriptors.
 
 3 Descriptor
@@ -133,7 +146,7 @@ block's result is the same with either value. Release 1.1 ignored bit
 end after the quarter-sample precision.
 
 The descriptor port holds a two-entry queue. ``desc_ready`` is low while
-it is full.
+it is full. A descriptor leaves the queue when its block starts.
 
 4 Result
 ========
@@ -181,14 +194,19 @@ Address     Register          Access  Content
 104h        STATUS            R/W1C   See below
 ==========  ================  ======  ===========================================
 
-=====  ===========  ====================================================
+=====  ===========  ==============================================================
 Bit    Name         Meaning
-=====  ===========  ====================================================
-0      win_err      A window packet had a framing error (sticky)
-1      src_err      A source packet had a framing error (sticky)
-2      desc_err     A descriptor was malformed (sticky)
-8      busy         A block is being searched (read only)
-=====  ===========  ====================================================
+=====  ===========  ==============================================================
+0      win_err      A window packet had a framing error (sticky), set when the
+                    packet ends, even before a descriptor pairs with it
+1      src_err      A source packet had a framing error (sticky), set when the
+                    packet ends, even before a descriptor pairs with it
+2      desc_err     A descriptor was malformed (sticky), set when its block
+                    starts
+8      busy         A block is in progress (read only), from its start until its
+                    result is loaded, for a malformed block too and while the
+                    result waits for the result register
+=====  ===========  ==============================================================
 
 Writing 1 to a sticky bit clears it. The tables and LAMBDA_DEFAULT have
 no reset value and must be written before the first descriptor.
@@ -201,7 +219,8 @@ the access phase, so it does not read PENABLE. Every access to a
 register crosses to the ``clk`` domain and waits for it, so PREADY is
 low for several ``pclk`` cycles. An access to an
 address outside the map, or with PADDR bits 1..0 not zero, gets PSLVERR
-at once and changes nothing.
+at once and changes nothing. Section 7.2 gives the exception just after
+an APB reset.
 
 A write to a table or to LAMBDA_DEFAULT is applied only between two
 blocks. PREADY waits until it has been applied, so a block is never
@@ -226,20 +245,24 @@ after that block. No block sees part of a write.
 ``rst_n`` low, held for at least three ``clk`` cycles, resets the core
 domain. It clears the search, the descriptor queue, both buffers of each
 stream, the H-row tags, the STATUS sticky bits and the result register.
-It leaves the rate tables and LAMBDA_DEFAULT as they were. While the core
-is in reset, ``s_win_tready``, ``s_src_tready``, ``desc_ready`` and
-``res_valid`` are low. The ready and valid outputs fall one cycle before
-the logic behind them is reset, so a transfer on the edge at which they
-fall is taken normally and then lost with the reset.
+It leaves the rate tables and LAMBDA_DEFAULT as they were.
+``s_win_tready``, ``s_src_tready``, ``desc_ready`` and ``res_valid`` are
+low at every ``clk`` edge from the fourth after ``rst_n`` falls through
+the third after it rises, both included, so the first transfer after a
+core reset can complete on the fourth edge after ``rst_n`` rises. These
+outputs fall one cycle before the logic behind them is reset, so a
+transfer on the third edge after ``rst_n`` falls is taken normally and
+then lost with the reset.
 
 After a core reset the producers must restart at a common block
 boundary: the first window, source and descriptor sent afterwards belong
 to one block. Beats of a packet that was partly sent before the reset
 form a short packet, which ends with a framing error at its tlast.
 
-An APB access during a core reset gets PSLVERR and writes nothing, if
-the APB side sees the reset before it starts the access. The APB side's
-view of the core reset lags the core by up to three ``pclk`` cycles.
+An APB access during a core reset gets PSLVERR at once and writes
+nothing, if the APB side sees the reset before it starts the access. The
+APB side's view of the core reset lags the core by up to three ``pclk``
+cycles.
 
 An access already started when the core reset arrives completes
 normally, during the reset or after it. The core takes the request once,
@@ -260,3 +283,8 @@ slave. It abandons an access in progress, which may or may not have been
 applied, and does not disturb the search. After the reset the APB side
 starts no access until it has seen the acknowledge low for two cycles.
 While the APB slave is in reset, PREADY is low.
+
+The slave is still in reset on the first ``pclk`` edge after ``presetn``
+rises. An access whose setup phase starts on that edge is therefore
+answered one cycle late, PSLVERR included, and not at once as section
+6.2 gives.

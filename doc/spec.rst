@@ -204,7 +204,11 @@ comparator stage for its last lane group (``L = 21``, section 4.3).
 6. The controller is idle in the cycle after the load. The next block's
    cycle 0 follows the first idle cycle in which a descriptor, a full
    window buffer and a full source buffer are present and no table write
-   waits (section 7.4).
+   waits (section 7.4). When the controller is already idle and no table
+   write waits, cycle 0 begins on the second ``clk`` edge after the edge
+   that takes the last beat of a window or source packet, or on the
+   fourth after the edge that takes the descriptor, whichever of the
+   three comes last.
 
 A malformed block loads its result at the end of cycle 1.
 
@@ -488,6 +492,11 @@ Clock   Period       Domain
 clk     889 ps       Everything but the APB slave
 pclk    10 ns        APB slave, asynchronous to ``clk``
 ======  ===========  =====================================================
+
+Either clock may run slower than its rated period, provided that
+``clk`` runs at least as fast as ``pclk``. The limit lets the core see
+every APB request fall, which it must do to drop a table write that an
+APB reset abandons while the write waits for a block.
 
 In scan shift both clocks run at 10 ns from the tester.
 

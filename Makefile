@@ -53,8 +53,9 @@ ci-signoff:
 ci-eco: $(ECO_PATCHED)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco-ci
 
-# The release 1.1.1 bench on the patched RTL
+# The release 1.1.1 bench and handshake proof on the patched RTL
 ci-apb: $(APB_PATCHED)
+	$(PYTHON) tests/formal/apb_handshake.py --rtl $(APB_SRC)/rtl
 	$(SIGNOFF) run $(APB_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-apb-ci
 
 ci: ci-signoff ci-apb ci-eco ci-flow

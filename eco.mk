@@ -118,8 +118,8 @@ eco-views: eco-finish
 eco-picture: eco-finish
 	$(ECO_RUN_MAKE) picture
 
-# The checks read what eco-views wrote and rebuild nothing, so that the
-# sub-make of make signoff leaves every database alone.
+# The checks read what eco-views wrote and rebuild nothing, so that a
+# sub-make leaves every database alone.
 eco-checks:
 	$(ECO_RUN_MAKE) backend-checks
 

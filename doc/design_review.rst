@@ -336,7 +336,42 @@ register has no reset and must not make the four-state check see an
 unknown control output. Both are checked after the ECO (sign-off timing
 and ``scripts/xcheck.sh``).
 
-5 Notes
+5 APB read data around a core reset
+===================================
+
+Release 1.1 cleared the core half of the APB handshake with the core
+reset. The finding below is fixed in release 1.1.1 by an ECO. The proof
+and the testbench run that cover it both fail on release 1.1's RTL
+(Brioude-FME functional verification, section 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 12 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AP-01
+     - A core reset after the core has acknowledged a STATUS read, and
+       before the APB side has sampled the read data, clears the
+       acknowledge and the request synchronizer. The core then takes
+       the held request again after the reset and can reload the read
+       data less than 889 ps before the ``pclk`` edge that samples them,
+       inside the bound that the SDC gives the crossing. The read can return a
+       word that STATUS never held, and a ``prdata_q`` bit can be
+       captured metastable.
+     - High
+     - The request synchronizer and ``request_seen_q`` have no reset,
+       and the core reset clears ``core_state_q`` and ``ack_q`` only
+       while the synchronized request is low. The acknowledge then
+       falls only after the request, and the read data change only
+       while the acknowledge is low.
+     - ``tests/formal/apb_handshake.py``, ``test=read_reset``, sign-off
+       ``equiv`` and ``crossings``
+
+6 Notes
 =======
 
 The following points were raised without a failing case:

@@ -529,11 +529,55 @@ correct patch, the pairing check bypassed and ``cur_quarter`` left
 untied, ``step`` leaves one cell unproven (``state_q[0]``), so the
 invariant is needed.
 
-8 Scope
+8 APB handshake of release 1.1.1
+================================
+
+8.1 Proof
+---------
+
+Release 1.1.1 changes the reset of the core half of the APB handshake
+(design specification, section 5.3), kept as ``eco/apb/rtl.patch``. One
+command proves on ``fme_apb`` alone that the read data hold from the
+acknowledge rising until the request has fallen, whatever the resets
+do.
+
+.. code-block:: sh
+
+   python3 tests/formal/apb_handshake.py --rtl build/apb/src/rtl
+
+The script adds two assertions to a copy of the unit, checked at every
+``clk`` edge after the first one at which the core reset meets a low
+synchronized request.
+
+==========  ==================================================================
+Assertion   Claim
+==========  ==================================================================
+held        The acknowledge falls only at an edge before which the
+            synchronized request was low
+unchanged   The read data change only at an edge before which the
+            acknowledge was low
+==========  ==================================================================
+
+``pclk`` and ``clk`` run at any rate against each other (SymbiYosys
+``multiclock``), the request, the held access and both resets are free
+inputs, ``scan_en`` is held low, and the register gates are modelled as
+a latch and an AND gate. ABC's PDR proves both in about 1 s. On release
+1.1's RTL (``--rtl rtl``) it fails ``held`` at step 13, and with the
+read data gate opened in every state but idle it fails ``unchanged``.
+The script exits with 0 on a proof, 1 on a counterexample, and 2 when
+no verdict is reached.
+
+8.2 Testbench
+-------------
+
+The bench patch ``eco/apb/tb.patch`` adds a twelfth run,
+``read_reset`` (``eco/apb/README.rst``).
+
+9 Scope
 =======
 
 The results above come from Verilator runs of the RTL and from the
-proofs of sections 5.2, 6 and 7. Gate-level simulation, timing and the
+proofs of sections 5.2, 6, 7 and 8. Gate-level simulation, timing and the
 physical checks were not run for this document. The mutant figures are for the
 default seed only. The proofs cover the modules named in section 5.2,
 from a start of zeros, and rest on the consumer conditions given there.

@@ -250,7 +250,7 @@ Ports                                Cell at the pin        First or last regist
 ``s_src_tvalid``, ``s_src_tlast``    BUFx2_ASAP7_75t_R      ``u_loader.u_src_skid`` count and entries, packet
                                                             counters
 ``s_src_tready``                     BUFx2_ASAP7_75t_R      ``u_loader.u_src_skid.in_ready``
-``desc_data[125:0]``                 BUFx2_ASAP7_75t_R      ``u_step.u_queue.entry_q``, both entries
+``desc_data[124:0]``                 BUFx2_ASAP7_75t_R      ``u_step.u_queue.entry_q``, both entries
 ``desc_valid``                       BUFx2_ASAP7_75t_R      ``u_step.u_queue`` count and entries
 ``desc_ready``                       BUFx2_ASAP7_75t_R      ``u_step.u_queue.in_ready``
 ``res_data``, ``res_valid``          BUFx2_ASAP7_75t_R      ``u_step.res_data``, ``u_step.res_valid``
@@ -274,11 +274,8 @@ Ports                                Cell at the pin        First or last regist
 ===================================  =====================  =====================================================
 
 Inputs that the design ignores have no cell and no load in the macro:
-``apb_penable``, ``apb_pwdata[31:16]``, ``desc_data[127:126]`` and
-``s_win_tdata[63:60]``. Release 1.1 also ignored ``desc_data[125]``,
-which release 1.2 reads as ``quarter_only`` through a BUFx2_ASAP7_75t_R
-of its own, with the same budget as the other descriptor bits. Its
-views gain that pin's setup and hold arcs, and the LEF is unchanged.
+``apb_penable``, ``apb_pwdata[31:16]``, ``desc_data[127:125]`` and
+``s_win_tdata[63:60]``.
 
 6.3 Timing at sign-off
 ----------------------

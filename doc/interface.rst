@@ -141,9 +141,10 @@ vectors (design specification, section 2.2). The predictors should then
 be rounded to quarter samples before they are written, as AV1's motion
 vector prediction process rounds them, because the unit uses them as
 given. The bit is not checked for the malformed test, and a malformed
-block's result is the same with either value. Release 1.1 ignored bit
-125, so a producer written for it must clear the bit, or its blocks will
-end after the quarter-sample precision.
+block's result is the same with either value. The field is read from
+release 1.2 on. Releases 1.1 and 1.1.1 ignore bit 125, so a producer
+written for them must clear the bit, or its blocks will end after the
+quarter-sample precision on release 1.2.
 
 The descriptor port holds a two-entry queue. ``desc_ready`` is low while
 it is full. A descriptor leaves the queue when its block starts.

@@ -33,7 +33,7 @@ PORT_ROWS = (
     ["s_src_tdata"],
     ["s_src_tvalid", "s_src_tlast"],
     ["s_src_tready"],
-    ["desc_data[125:0]"],
+    ["desc_data[124:0]"],
     ["desc_valid"],
     ["desc_ready"],
     ["res_data", "res_valid"],

@@ -21,7 +21,7 @@ APB_PATCH_ODB := $(APB_BUILD)/patch/fme_patch.odb
 APB_RUN       := $(APB_BUILD)/run
 APB_RUN_FME   := $(APB_RUN)/build/fme
 APB_FINAL_ODB := $(APB_RUN_FME)/final/fme_final.odb
-APB_LINKS     := Makefile flow.mk backend.mk eco.mk apb.mk design.json eco flow constraints scripts tests signoff
+APB_LINKS     := Makefile flow.mk backend.mk eco.mk apb.mk design.json doc eco flow constraints scripts tests signoff
 
 .PHONY: apb-src apb-synth apb-patch apb-finish apb-views apb-picture apb-bench apb-checks apb-clean
 

@@ -571,7 +571,18 @@ no verdict is reached.
 -------------
 
 The bench patch ``eco/apb/tb.patch`` adds a twelfth run,
-``read_reset`` (``eco/apb/README.rst``).
+``read_reset``, which sweeps core resets of two lengths across 652
+STATUS reads and holds each read to the value that interface
+specification, section 7.1, gives (``eco/apb/README.rst``). On the
+patched RTL the twelve runs pass, with 99.78 % of lines, 98.40 % of
+branches, 29 of 30 mutants and 19 of 20 control mutants. On release
+1.1's RTL ``read_reset`` fails with 63 errors, the first a read whose
+PREADY rose 19.85 ns after ``rst_n`` fell and that returned 000h in
+place of 107h. Two hand edits of the changed logic pass every run: the
+handshake never cleared by a core reset, and ``request_seen_q`` cleared
+by it. With the request low the core half returns to idle by itself, so
+these resets only move the fall of an acknowledge, which was argued and
+not proved.
 
 9 Scope
 =======

@@ -14,3 +14,18 @@ fme,setup_slack_ns,0.006809
 fme,synth_cells,54024
 fme,timed_endpoints,34438
 fme,wire_length_um,282088
+fme_1p1p1,bench_block_cycles,4415.9
+fme_1p1p1,bench_cost_latency_cycles,21
+fme_1p1p1,cell_area_um2,8606.46
+fme_1p1p1,core_area_um2,17198.2
+fme_1p1p1,die_area_um2,18383.5
+fme_1p1p1,excepted_endpoints,498
+fme_1p1p1,exceptions,19
+fme_1p1p1,hold_slack_ns,0.008781
+fme_1p1p1,max_delays_ns,5.889
+fme_1p1p1,period_ns,0.889
+fme_1p1p1,power_mw,40.8898
+fme_1p1p1,setup_slack_ns,0.00662
+fme_1p1p1,synth_cells,54280
+fme_1p1p1,timed_endpoints,34438
+fme_1p1p1,wire_length_um,282067

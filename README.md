@@ -9,62 +9,64 @@ flat hard macro, `fme`, in ASAP7 at 1.125 GHz (889 ps), with seven
 
 ![Routed fme macro, signal layers M2 to M7](runs/fme_final.png)
 
-The picture is the final GDS of run 011, drawn by
+The picture is the final GDS of run 013 (release 1.1.1), drawn by
 `flow/scripts/gds_image.py` (`make picture`) with the signal layers M2
 to M7 only. The seven memories are the areas that only supply straps
 cross, three in the north row and four in the south row.
 
 ## Targets and results
 
-Every figure below comes from run 011, one uninterrupted `make signoff`
-from a clean checkout of commit 60a6a67 (record in
-`runs/011-release-1p1.rst`), unless its row names another source.
+Every figure below comes from run 013, the release 1.1.1 ECO on a
+rebuild of release 1.1 in a clean clone (record in
+`runs/013-release-1p1p1.rst`), unless its row names another source.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup at SS | 889 ps, slack 0 | +6.8 ps in func (TT +133.6 ps, FF +186.7 ps); shift +718.5 ps |
-| Hold at SS, TT and FF | 0 ps | +23.7 ps at SS, +14.4 ps at TT, +8.8 ps at FF |
+| Core clock, setup at SS | 889 ps, slack 0 | +6.6 ps in func (TT +132.9 ps, FF +187.5 ps); shift +709.9 ps |
+| Hold at SS, TT and FF | 0 ps | +23.5 ps at SS, +14.9 ps at TT, +8.8 ps at FF |
 | Cost latency, last row read to comparator | 22 cycles | 21 (bench workload) |
 | Block time, two moves per precision | 4,700 cycles | mean 4,415.9 (bench workload), worst 4,582 (`model/enumeration.txt`) |
-| Cells | 150,000 allowed (planned size: design specification, section 4.4) | 54,031 after synthesis (50,682 logic cells), 62,700 placed |
-| Outline, die | 1.6:1 rectangle, at most 20,500 um2; release 1.1 goal at most 19,000 um2 | 171.504 x 107.190 um, 1.6000:1, 18,383.5 um2 |
+| Cells | 150,000 allowed (planned size: design specification, section 4.4) | 54,024 after synthesis of release 1.1 (50,682 logic cells), 62,702 placed |
+| Outline, die | 1.6:1 rectangle, at most 20,500 um2; goal at most 19,000 um2 | 171.504 x 107.190 um, 1.6000:1, 18,383.5 um2 |
 | Outline, core | 2.16 um inside the die | 167.184 x 102.870 um, 1.6252:1, 17,198.2 um2 |
 | Starting utilization | 56% | 55.8% (62.0% final) |
-| Power on the workload at TT | release 1.1 goal at most 51.3 mW (release 1.0) | 40.9 mW: memories 19.3, registers 8.1, logic 6.9, clock tree 6.6 |
+| Power on the workload at TT | goal at most 51.3 mW (release 1.0) | 40.9 mW: memories 19.3, registers 8.1, logic 6.9, clock tree 6.6 |
+| ECO size | release 1.1.1 goal at most 10 added cells | 2 added, none removed, resized or moved |
 | Scan chains | 16, within 10% | 16 chains of 509 to 518 flops, every gated flop and clone on a chain |
-| SLVT share | at most 32% of cells | 10.7% (6,714 of 62,700) |
+| SLVT share | at most 32% of cells | 10.7% (6,714 of 62,702) |
 | Pin sides | streams west, result east, APB and clocks north | 0 of 425 pins off their side |
 | Signal layers | M1 to M7 | no signal wire above M7 |
-| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 63.9 ps, port skew 17.8 ps, clock slew 47.0 ps |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 293.9 ps (320), worst load 14.4 fF (23.04), every port buffered |
+| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 64.1 ps, port skew 18.0 ps, clock slew 47.0 ps |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 293.7 ps (320), worst load 14.4 fF (23.04), every port buffered |
 | DRC, LVS | no error beyond a stock block's | 0 and clean |
 | Static IR drop | 3% per rail | VDD 1.21%, VSS 1.24% at 40.9 mW (workload at TT) |
-| Bench runs | all pass | 11 of 11, memory reads counted per block |
+| Bench runs | all pass | 12 of 12 with the patched bench, memory reads counted per block |
 | Coverage | 90% of lines and branches | 99.8% and 98.4% |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 |
 
-Release 1.1 is **signed off**: run 011 ended `SIGNOFF PASS` with the
-lock check comparing the limits, the testbench and the test cases with
-the locked copies beside the clone, and its own checks passed except the views check, which failed four
-outputs under a rule stricter than the output budget's definition; the
-corrected check passes on the same views (`runs/011-release-1p1.rst`,
-section 8). Against release 1.0
-(run 009) the die is 10.2% smaller (20,477.4 um2 before) and the power
-on the workload 20% lower (51.3 mW before), at the same clock, function
-and bench figures. `tb/pending` is empty.
-
-`signoff run signoff/fme.toml --release` on run 011's database ended
-`SIGNOFF PASS fme: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, the record check included.
+Release 1.1.1 is **signed off**: in run 013 `signoff run
+signoff/fme_1p1p1.toml` ended `SIGNOFF PASS fme_1p1p1: 29 passed`,
+with the lock check comparing the limits, the testbench and the test
+cases with the locked copies beside the clone, and every own check
+passed on the ECO database. `signoff run signoff/fme_1p1p1.toml
+--release` on that database ended `SIGNOFF PASS fme_1p1p1: 30 passed;
+not applicable: antenna, rebuilt, levels, faults`, the record check
+included. The same run rebuilt
+release 1.1 with the MD5 sums of run 012 and signed it off again
+(`SIGNOFF PASS fme: 29 passed`, its 17 recorded figures equal to run
+011's). Against release 1.0 (run 009) the die is 10.2% smaller
+(20,477.4 um2 before) and the power on the workload 20% lower (51.3 mW
+before), at the same clock, function and bench figures. `tb/pending`
+is empty.
 
 The stage slack table, s00 to s14 and every register outside the
 stages, the bank clock gates in a row of their own, is
 `runs/stage_slack.rst`, and the cloned-register list with each copy's
 loads and chain position is `runs/clone_list.rst`. Both are generated
-from run 011's final database by `make stage-slack` and
-`make clone-chains`.
+from run 013's final database by `make stage-slack` and
+`make clone-chains` in the ECO run folder.
 
-Setup at SS (+6.8 ps) and hold at FF (+8.8 ps) meet the limits with
+Setup at SS (+6.6 ps) and hold at FF (+8.8 ps) meet the limits with
 little to spare. The memory timing rests on the register file's
 typical-only model, derated by 10%, so every figure of a memory path is
 an estimate.
@@ -79,12 +81,16 @@ run. The table below gives them.
 |---|---|---|---|---|
 | 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1 | 60a6a67 | 7b1b3ed | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
+| 1.1.1 | 8d59c40 | see run 013 | 013 | `SIGNOFF PASS`, 29 passed; release run `SIGNOFF PASS`, 30 passed |
 | 1.2 | not yet | not yet | none | ECO developed, no release run |
 
 Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`
 in an empty build folder rebuild its database (135 minutes at 8
 threads), and commit f2c367d holds its records. Release 1.1 is built
-the same way from its database commit.
+the same way from its database commit. From release 1.1.1 on, `make
+signoff` rebuilds release 1.1 from its frozen RTL and scripts and then
+applies the release 1.1.1 ECO, so both databases come from one
+checkout.
 
 Release 1.1 clocks 127 register banks through clock gates in place of
 their enable multiplexers (design specification, section 4.5). Its RTL
@@ -108,19 +114,52 @@ The equivalence proof now pairs the cost table of `fme_step` as well,
 so all seven gated units are proved equal to release 1.0 (Brioude-FME
 functional verification, section 6). `tb/pending` is empty.
 
+### Release 1.1.1
+
+Release 1.1 cleared the core half of the APB handshake with the core
+reset, so a core reset that met a STATUS read after the core had
+acknowledged it made the core take the held request again and reload
+the read data while the APB side sampled them (`doc/design_review.rst`,
+AP-01). Release 1.1.1 takes the reset off the request synchronizer and
+`request_seen_q`, and clears `core_state_q` and `ack_q` on a core reset
+only while the synchronized request is low (design specification,
+section 5.3). A read that meets a core reset returns the register as
+it stood when the core took the request (interface specification,
+section 7.1).
+
+The change is an ECO on release 1.1's final database, like release
+1.2's: the release 1.1 RTL, bench and scripts stay as they are, and
+`eco/apb/` holds the RTL patch, the bench patch with a twelfth run
+`read_reset`, and the ECO script `eco/apb/eco.tcl`. The script finds
+the reset pins of the changed registers' D gates by structure, rewires
+eight of them and adds two gates, and routes the touched nets again.
+`signoff/fme_1p1p1.toml` signs the ECO off against the same limits,
+with a `[frozen]` table against release 1.1's final database that keeps
+placement, clock tree, pins, pin order, outline, ports and logic, and a
+goal of at most 10 added cells. `tests/formal/apb_handshake.py` proves
+that the read data hold from the acknowledge until the request falls,
+whatever the resets do, and fails on release 1.1's RTL, as does the
+`read_reset` run (`eco/apb/README.rst`).
+
+Release 1.1.1 is signed off by run 013 (`runs/013-release-1p1p1.rst`).
+The ECO added 2 cells, moved none, and the router moved wires of 466
+nets. Setup at SS went from +6.8 ps to +6.6 ps and hold at FF stayed at
++8.8 ps. The make calls of that run are not one uninterrupted `make
+signoff`: release 1.1 was built first, and the views check of the own
+checks could not run until the ECO run folder linked `doc/` (commit
+5c83ad0), after which every own check passed on the same database.
+
 ### Release 1.2, in progress
 
 Release 1.2 adds descriptor bit 125, `quarter_only`, which ends the
 search after the quarter-sample precision for frames that do not allow
 high-precision vectors (design specification, sections 2.2 and 4.6).
-It is made as a functional ECO on release 1.1's routed database: the
-release 1.1 RTL, bench and scripts stay as they are, and `eco/` holds
-the RTL and bench patches, the new case file and the ECO script
-`eco/eco.tcl`. `signoff/fme_1p2.toml` signs the ECO off against the
-same limits, with a `[frozen]` table against release 1.1's final
-database and a goal of at most 100 added cells. `make signoff` now
-rebuilds release 1.1, signs it off again, applies the ECO and signs
-that off with the own checks on the ECO database.
+It is made as a functional ECO on release 1.1's final database, and
+`eco/` holds its RTL and bench patches, the new case file, the ECO
+script `eco/eco.tcl` and the configuration `signoff/fme_1p2.toml`.
+Its patch is written against release 1.1 and does not carry the
+release 1.1.1 fix, and `make signoff` no longer runs it. CI runs its
+patched bench, coverage and mutants.
 
 Done so far: the change's plan and review (`doc/design_review.rst`,
 QS-01 to QS-05), the model and case generator (worst quarter-only
@@ -128,15 +167,10 @@ block 3,081 cycles), the patched bench with its twelfth run `quarter`
 (12 of 12 runs, coverage 99.78% and 98.41%, mutants 30 of 30 and 19 of
 20), the equivalence of the patched RTL with bit 125 held at 0 to
 release 1.1 for every unit and the top (`tests/formal/eco_equiv.py`),
-and the ECO script. On the stitched database of a release 1.1 rebuild,
-sign-off's `equiv` passed on the patched netlist against the synthesis
-of the patched RTL, and `frozen` passed with the patch's cells listed.
-In run 012 release 1.1 was rebuilt from a fresh clone and signed off
-again (`SIGNOFF PASS`, 29 passed, every recorded figure equal to run
-011's), and the ECO on its final database added 18 cells and 40 nets to
-route; its detailed routing had not ended when the record was written.
-No `make signoff` of release 1.2 has run yet, so release 1.2 is not
-signed off; `runs/012-eco-trial.rst` gives what the trial reached.
+and the ECO script. In run 012 the ECO on a rebuilt release 1.1 final
+database added 18 cells and 40 nets to route, and its detailed routing
+had not ended when the record was written (`runs/012-eco-trial.rst`).
+Release 1.2 is not signed off.
 
 Flat timing across a hierarchy does not apply: the macro is one flat
 level.
@@ -166,17 +200,20 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | Command | Does |
 |---|---|
 | `.ci/run` | The CI test: `make -j4 ci` |
-| `make ci` | Lock, design, bench, mutants and coverage checks of release 1.1 and of the patched release 1.2 RTL and bench, and beside them the flow through global placement with its constraint checks in both modes, `signoff --early` on the placed and stitched database, and the floorplan and scan target check |
+| `make ci` | Lock, design, bench, mutants and coverage checks of release 1.1 and of the patched release 1.1.1 and 1.2 RTL and benches, the handshake proof of release 1.1.1, and beside them the flow through global placement with its constraint checks in both modes, `signoff --early` on the placed and stitched database, and the floorplan and scan target check |
 | `make bench` | The eleven bench runs through `signoff` |
 | `make model cases` | Throughput enumeration and test vectors |
 | `make place clone stitch image` | Synthesis, floorplan, scan swap, placement, cloning, stitching, picture |
 | `make cts grt route eco finish views picture` | Clock tree, global and detailed route, ECO, fill and GDS, hand-off views, layout picture |
-| `make signoff` | Release 1.1 to GDS and its views and its `signoff` run, then the release 1.2 ECO, its views, its `signoff` run (`SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv`) and the own checks on the ECO database |
-| `make eco-src eco-bench` | The patched RTL and bench in `build/eco/src`, and the lock, design and bench checks of release 1.2 |
-| `make eco-patch eco-views` | The ECO on release 1.1's final database, then fill, GDS and the hand-off views in `build/eco/run` |
+| `make signoff` | Release 1.1 to GDS and its views and its `signoff` run, then the release 1.1.1 ECO, its views, its `signoff` run (`SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv`) and the own checks on the ECO database |
+| `make apb-src apb-bench` | The patched release 1.1.1 RTL and bench in `build/apb/src`, and their lock, design and bench checks |
+| `make apb-patch apb-views` | The release 1.1.1 ECO on release 1.1's final database, then fill, GDS and the hand-off views in `build/apb/run` |
+| `make eco-src eco-bench` | The patched release 1.2 RTL and bench in `build/eco/src`, and their lock, design and bench checks |
+| `make eco-patch eco-views` | The release 1.2 ECO on release 1.1's final database, then fill, GDS and the hand-off views in `build/eco/run` (not run to its end yet) |
 | `make backend-checks` | Four-state check, scan shift simulation, target measurement, stage slack table, clone and chain check, views check |
 | `python3 tests/formal/gating.py` | Equivalence of each gated unit with its release 1.0 RTL |
 | `python3 tests/formal/eco_equiv.py` | Equivalence of the release 1.2 patch (`eco/rtl.patch`) with release 1.1, descriptor bit 125 held at 0, for each unit and the top |
+| `python3 tests/formal/apb_handshake.py --rtl DIR` | Proof that the APB read data hold from the acknowledge until the request falls, whatever the resets do |
 | `python3 tests/formal/prove.py N` | Equivalence proof of surviving mutant N |
 | `python3 scripts/breakdown.py --run A=ROOT [--run B=ROOT]` | Area by unit and class and power by unit and group, of one run or two |
 | `python3 scripts/integration_figures.py --run ROOT` | The run figures of the integration notes |
@@ -201,10 +238,11 @@ for the chip team.
 | `tb/` | Top-level testbench, the two-port memory model and its read counters, and the pending list |
 | `model/` | Reference model, throughput enumeration, vector generator |
 | `tests/cases/` | Vectors written by `model/gen_cases.py` |
-| `tests/formal/` | Equivalence of the gated units with release 1.0, and proofs of surviving mutants |
+| `tests/formal/` | Equivalence of the gated units with release 1.0, of the release 1.2 patch with release 1.1, the APB handshake proof, and proofs of surviving mutants |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the Tcl stages from floorplan on |
 | `scripts/` | The project's own checks and report generators |
 | `signoff/` | Sign-off configuration and locked limits |
+| `eco/` | RTL and bench patches, cases and ECO script of release 1.2, and those of release 1.1.1 in `eco/apb/` |
 | `doc/` | Specification, interface, integration notes, design review, verification |
 | `runs/` | Run table, run records, generated tables and the layout pictures |

@@ -81,7 +81,7 @@ run. The table below gives them.
 |---|---|---|---|---|
 | 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1 | 60a6a67 | 7b1b3ed | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
-| 1.1.1 | 8d59c40 | see run 013 | 013 | `SIGNOFF PASS`, 29 passed; release run `SIGNOFF PASS`, 30 passed |
+| 1.1.1 | 8d59c40 | f3a8a0d | 013 | `SIGNOFF PASS`, 29 passed; release run `SIGNOFF PASS`, 30 passed |
 | 1.2 | not yet | not yet | none | ECO developed, no release run |
 
 Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`

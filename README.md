@@ -179,9 +179,13 @@ level.
 
 `make signoff` in a clean checkout rebuilds every result from synthesis
 to the GDS, the hand-off views, the full `signoff` run and the own
-checks. Run 011 took 205 minutes at 8 threads (`FLOW_THREADS=8`,
-the default), 82 of them in detailed routing and 52 in the shift ECO
-pass, and about 21 GB of memory at its peak. Run 009 (release 1.0) took
+checks. In run 013 this took about 200 minutes at 8 threads
+(`FLOW_THREADS=8`, the default): 116 to release 1.1's GDS, 52 of them
+in detailed routing and 39 in the two ECO passes, 42 for the release
+1.1.1 ECO, 28 of them in its detailed routing, and the rest for views,
+both sign-off runs and the own checks, with about 21.6 GB of memory at
+its peak. Run 011 (release 1.1 alone) took 205 minutes on a slower
+machine. Run 009 (release 1.0) took
 135 minutes. At a fixed thread count the databases repeat exactly (runs
 008 and 009 gave the same MD5 sums up to the routed database). With the
 locked limits, testbench and cases in the folder beside the checkout

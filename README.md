@@ -222,11 +222,10 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | `python3 scripts/breakdown.py --run A=ROOT [--run B=ROOT]` | Area by unit and class and power by unit and group, of one run or two |
 | `python3 scripts/integration_figures.py --run ROOT` | The run figures of the integration notes |
 
-CI took 18.1 minutes (1,087 s) on a clean clone of commit e3b2463 with
-an empty HOME (`.ci/run`, exit status 0), with a detailed routing run
-and a proof run beside it on the same machine. Commit 78db8d1 took
-572 s without the release 1.2 checks and under a lighter load, so the
-two times do not isolate the cost of those checks.
+CI took 6.5 minutes (391 s) on a clean clone of commit 9dfe34b with an
+empty HOME (`.ci/run`, exit status 0), with no other run on the
+machine. It runs the checks of releases 1.1, 1.1.1 and 1.2 side by side
+(`make -j4`). The commits after 9dfe34b change the README alone.
 
 The hand-off views are written to `build/fme/views/`: GDS, LEF, Liberty
 at SS, TT and FF, the netlist, SPEF for each corner, and the SDC of each

@@ -116,38 +116,33 @@ functional verification, section 6). `tb/pending` is empty.
 
 ### Release 1.1.1
 
-Release 1.1 cleared the core half of the APB handshake with the core
-reset, so a core reset that met a STATUS read after the core had
-acknowledged it made the core take the held request again and reload
-the read data while the APB side sampled them (`doc/design_review.rst`,
-AP-01). Release 1.1.1 takes the reset off the request synchronizer and
-`request_seen_q`, and clears `core_state_q` and `ack_q` on a core reset
-only while the synchronized request is low (design specification,
-section 5.3). A read that meets a core reset returns the register as
-it stood when the core took the request (interface specification,
-section 7.1).
+In release 1.1.1 a core reset clears the core half of the APB handshake
+only while the synchronized request is low, and the request
+synchronizer has no reset (design specification, section 5.3). An
+access that meets a core reset is taken once, and a read returns the
+register as it stood when the core took the request (interface
+specification, section 7.1). The fault of release 1.1 that this
+removes is AP-01 of `doc/design_review.rst`.
 
-The change is an ECO on release 1.1's final database, like release
-1.2's: the release 1.1 RTL, bench and scripts stay as they are, and
-`eco/apb/` holds the RTL patch, the bench patch with a twelfth run
-`read_reset`, and the ECO script `eco/apb/eco.tcl`. The script finds
-the reset pins of the changed registers' D gates by structure, rewires
-eight of them and adds two gates, and routes the touched nets again.
-`signoff/fme_1p1p1.toml` signs the ECO off against the same limits,
-with a `[frozen]` table against release 1.1's final database that keeps
-placement, clock tree, pins, pin order, outline, ports and logic, and a
-goal of at most 10 added cells. `tests/formal/apb_handshake.py` proves
-that the read data hold from the acknowledge until the request falls,
-whatever the resets do, and fails on release 1.1's RTL, as does the
-`read_reset` run (`eco/apb/README.rst`).
+The change is an ECO on release 1.1's final database: the release 1.1
+RTL, bench and scripts stay as they are, and `eco/apb/` holds the RTL
+patch, the bench patch with a twelfth run `read_reset`, and the ECO
+script `eco/apb/eco.tcl`. The script finds the reset pins of the
+changed registers' D gates by structure, moves eight of them, adds two
+gates and routes the touched nets again. `signoff/fme_1p1p1.toml` signs
+the ECO off against the same limits, with a `[frozen]` table against
+release 1.1's final database that keeps placement, clock tree, pins,
+pin order, outline, ports and logic, and a goal of at most 10 added
+cells. `tests/formal/apb_handshake.py` proves that the read data hold
+from the acknowledge until the request falls, whatever the resets do.
+It and `read_reset` both fail on release 1.1's RTL (`eco/apb/README.rst`).
 
-Release 1.1.1 is signed off by run 013 (`runs/013-release-1p1p1.rst`).
-The ECO added 2 cells, moved none, and the router moved wires of 466
-nets. Setup at SS went from +6.8 ps to +6.6 ps and hold at FF stayed at
-+8.8 ps. The make calls of that run are not one uninterrupted `make
-signoff`: release 1.1 was built first, and the views check of the own
-checks could not run until the ECO run folder linked `doc/` (commit
-5c83ad0), after which every own check passed on the same database.
+Run 013 signed release 1.1.1 off (`runs/013-release-1p1p1.rst`): 2
+cells added and none moved, setup at SS +6.6 ps (+6.8 in release 1.1)
+and hold at FF +8.8 ps. It was made in several make calls rather than
+one `make signoff`, and its views check was run again after commit
+5c83ad0 linked `doc/` into the ECO run folder (section 1 of the
+record).
 
 ### Release 1.2, in progress
 

@@ -220,7 +220,8 @@ reasoning was not proved.
 4.4 Not run
 -----------
 
-The gate-level runs, the layout flow and every sign-off check other
-than lock, design, bench, coverage and mutants were not run. The
-release 1.1 run had no lock check, because its configuration is a
-scratch one.
+The figures of this section come from RTL runs. The release 1.1 run
+had no lock check, because its configuration is a scratch one. The
+gate-level runs were made later by sign-off's ``gatesim`` in run 013,
+on the synthesis of the patched RTL and on the ECO netlist (24 of 24
+passed, ``runs/013-release-1p1p1.rst``).

@@ -370,6 +370,20 @@ and the testbench run that cover it both fail on release 1.1's RTL
        while the acknowledge is low.
      - ``tests/formal/apb_handshake.py``, ``test=read_reset``, sign-off
        ``equiv`` and ``crossings``
+   * - AP-02
+     - The fix makes the handshake's first reset wait for the APB reset
+       to clear the request. A power-up with both resets at their
+       3-cycle minimum and a request register powered up high can
+       release the core reset first, and leave ``ack_q`` high in the
+       idle state, which nothing then clears. The APB side starts no
+       access until it sees the acknowledge low.
+     - Medium
+     - The interface specification (section 7.1) and the integration
+       notes (section 7) ask for a power-up core reset that lasts one
+       ``clk`` cycle past the fourth ``pclk`` edge of the APB reset.
+     - Reasoned from the RTL, not simulated. The testbench (about 4.5
+       ``pclk`` cycles) and ``scripts/xcheck.sh`` (5 cycles) meet the
+       rule.
 
 6 Notes
 =======

@@ -276,6 +276,13 @@ acted by then. A read whose PREADY rises less than two ``pclk`` cycles
 after ``rst_n`` falls always returns the value from before the reset. A
 write is applied once, a table write during the reset too.
 
+The core half of the handshake therefore takes its first reset from the
+core reset only once the APB reset has cleared the request. At power-up
+``rst_n`` must stay low until one ``clk`` cycle after the fourth
+``pclk`` edge at which ``presetn`` is low. With a shorter power-up reset
+the handshake can keep the state it powered up in, and the APB side can
+then wait for ever for the acknowledge to fall.
+
 7.2 APB reset
 -------------
 

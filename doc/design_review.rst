@@ -381,9 +381,13 @@ and the testbench run that cover it both fail on release 1.1's RTL
      - The interface specification (section 7.1) and the integration
        notes (section 7) ask for a power-up core reset that lasts one
        ``clk`` cycle past the fourth ``pclk`` edge of the APB reset.
-     - Reasoned from the RTL, not simulated. The testbench (about 4.5
-       ``pclk`` cycles) and ``scripts/xcheck.sh`` (5 cycles) meet the
-       rule.
+     - A scratch simulation of ``fme_apb`` and both reset
+       synchronizers, outside the repository, with that power-up state
+       forced: released after 3 ``pclk`` cycles (30 ns) the next read
+       got no PREADY, released at 35.5 ns or later it was answered,
+       and release 1.1's RTL answered at 30 ns. The testbench (about
+       4.5 ``pclk`` cycles) and ``scripts/xcheck.sh`` (5 cycles) meet
+       the rule.
 
 6 Notes
 =======

@@ -218,7 +218,13 @@ of 24). The ``read_reset`` run and the handshake proof hold the ECO's
 function at RTL and on the netlists by equivalence, not on the layout
 with delays. Two hand edits of the patched logic pass every bench run
 (``eco/apb/README.rst``, section 4.3), and the handshake reset may be
-nearly redundant at the ports, which was not proved. A request
-synchronizer that powers up at 1 can let the core take a phantom
-request during the first reset, which the specification allows, since
-the tables have no reset value; it was not simulated.
+nearly redundant at the ports, which was not proved. Because the
+handshake now takes its first reset only once the APB reset has
+cleared the request, a power-up with both resets at their 3-cycle
+minimum can leave the acknowledge high in the idle state and hang the
+APB side. A scratch simulation showed it, and the power-up rule added
+to interface specification, section 7.1, avoids it (design review,
+AP-02). A request synchronizer that powers up at 1 can also let the
+core take a phantom request during the first reset and apply a table
+write of unknown data, which the specification allows, since the
+tables have no reset value and must be written after power-up.

@@ -122,7 +122,10 @@ synchronizer has no reset (design specification, section 5.3). An
 access that meets a core reset is taken once, and a read returns the
 register as it stood when the core took the request (interface
 specification, section 7.1). The fault of release 1.1 that this
-removes is AP-01 of `doc/design_review.rst`.
+removes is AP-01 of `doc/design_review.rst`. In exchange, at power-up
+`rst_n` must stay low until one `clk` cycle after the fourth `pclk`
+edge of the APB reset, or a handshake that powers up with its
+acknowledge high can hang the APB side (AP-02).
 
 The change is an ECO on release 1.1's final database: the release 1.1
 RTL, bench and scripts stay as they are, and `eco/apb/` holds the RTL

@@ -220,10 +220,10 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | `python3 scripts/breakdown.py --run A=ROOT [--run B=ROOT]` | Area by unit and class and power by unit and group, of one run or two |
 | `python3 scripts/integration_figures.py --run ROOT` | The run figures of the integration notes |
 
-CI took 6.5 minutes (391 s) on a clean clone of commit 9dfe34b with an
+CI took 6.0 minutes (363 s) on a clean clone of commit d675dd1 with an
 empty HOME (`.ci/run`, exit status 0), with no other run on the
 machine. It runs the checks of releases 1.1, 1.1.1 and 1.2 side by side
-(`make -j4`). The commits after 9dfe34b change the README alone.
+(`make -j4`).
 
 The hand-off views are written to `build/fme/views/`: GDS, LEF, Liberty
 at SS, TT and FF, the netlist, SPEF for each corner, and the SDC of each

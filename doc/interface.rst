@@ -98,8 +98,10 @@ A packet of the right length that lacks only its tlast takes the
 producer's next packet with it, whose beats are dropped. A packet of the
 right length with an extra tlast inside it becomes two packets. Either
 case leaves the stream out of step with the descriptors, and every later
-block is searched with another block's window or source, without the
-error bit, until a core reset. When six blocks are sent with such an
+block is searched with another block's window or source until a core
+reset. After an extra tlast, the rest of the split packet is a short
+packet that ends with a framing error, so only the block that takes it
+also returns the error bit. When six blocks are sent with such an
 error in the second, three later results are for another block's data,
 and with a lost tlast the sixth descriptor gets no result. After a
 framing error, shown by the error bit of the result and by win_err or

@@ -514,7 +514,7 @@ that completes on the first edge is still taken normally. Both are
 released together. In test mode the synchronizer is bypassed and the pin
 drives both resets.
 
-Section 6 of the interface specification gives what a reset of each
+Section 7 of the interface specification gives what a reset of each
 domain alone does.
 
 5.3 Crossings

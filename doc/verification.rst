@@ -584,6 +584,70 @@ by it. With the request low the core half returns to idle by itself, so
 these resets only move the fall of an acknowledge, which was argued and
 not proved.
 
+8.3 Proof from power-up, release 1.1.2
+--------------------------------------
+
+Release 1.1.2 (``eco/handshake/rtl.patch``) also clears the core half
+of the handshake from the APB reset, brought into ``clk`` by a two-flop
+synchronizer. That reset can drop the acknowledge with the request
+high, so the proof of section 8.1 fails ``held`` on it at step 7. A
+second proof runs on a wrapper that holds both reset synchronizers and
+``fme_apb``, with ``test_mode`` and ``scan_en`` low.
+
+.. code-block:: sh
+
+   python3 tests/formal/apb_power_up.py --rtl build/handshake/src/rtl
+
+Every register of the design starts free. The first low pulse of
+``rst_n`` and every low pulse of ``presetn`` last at least three edges
+of the pin's own clock, in any order and overlap, and later pulses of
+``rst_n`` are free. A shorter APB reset is outside interface
+specification, section 7.2, and is excluded because it breaks the
+handshake. After a ``presetn`` pulse of two cycles, the next access can
+be answered by the acknowledge of the access that the reset abandoned.
+``clk`` is taken to be at least as fast as ``pclk`` in the sense that
+every interval between two ``pclk`` edges holds a ``clk`` edge, which
+may coincide with the second. Otherwise both clocks are free (SymbiYosys
+``multiclock``). The checks start once both pins have been sampled low
+three times.
+
+The assertions and their claims are listed below.
+
+============  ==============================================================
+Assertion     Claim
+============  ==============================================================
+held          The acknowledge falls only at a ``clk`` edge before which the
+              synchronized request was low or the handshake reset was high
+unchanged     The read data change only at a ``clk`` edge before which the
+              acknowledge was low, the handshake reset was high or the APB
+              slave was in reset
+abandoned     While the handshake reset acts on a core half that sees a
+              request, holds the acknowledge or is not idle, the APB slave
+              is in reset or has no access waiting
+idle          At every launch the core half is idle, with the acknowledge
+              and both flops of the request synchronizer low
+matched       The APB side takes an answer only after the core has
+              executed the access launched last
+ack_bound     The acknowledge of a read rises at most 4 ``clk`` edges after
+              its launch, unless an APB reset intervenes
+answer_bound  PREADY of a read rises at most 7 ``pclk`` edges after its
+              launch, unless an APB reset intervenes
+============  ==============================================================
+
+With the request high, the handshake reset can only be the APB reset, and
+``abandoned`` shows that the APB side then has no access it could
+complete, so the early fall that ``held`` allows is never taken as an
+answer. The exception in ``unchanged`` covers a core half that powers up
+executing with the acknowledge high. Core resets stay free during both
+bounds. ABC's PDR proves all seven assertions in about 20 s. On release
+1.1.1's RTL it fails ``idle``, ``matched``, ``unchanged`` and
+``abandoned`` in 6 s, and so does release 1.1.2 with the APB reset
+synchronizer taken out of the handshake reset. With a bound one edge
+lower, each bound fails. The synchronizers are modelled without
+metastability, and ``matched`` counts launches modulo eight, so eight
+abandoned launches in a row could hide an old answer. Exit codes are
+those of section 8.1.
+
 9 Scope
 =======
 

@@ -14,8 +14,9 @@ while [ $# -gt 0 ]; do
   case $1 in
     # Never asserts rst_n or presetn, which must fail
     --skip-reset) plusargs+=(+skip_reset) ;;
+    --min-reset)  plusargs+=(+min_reset) ;;
     --cycles)     cycles=$2; shift ;;
-    *)            echo "usage: scripts/xcheck.sh [--skip-reset] [--cycles N]" >&2; exit 2 ;;
+    *)            echo "usage: scripts/xcheck.sh [--skip-reset] [--min-reset] [--cycles N]" >&2; exit 2 ;;
   esac
   shift
 done

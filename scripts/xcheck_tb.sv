@@ -26,6 +26,7 @@ module xcheck_tb;
   int           checked;
   logic         checking;
   logic         skip_reset;
+  logic         min_reset;
 
   always #0.4445 clk  = ~clk;
   always #5.0    pclk = ~pclk;
@@ -83,6 +84,7 @@ module xcheck_tb;
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 500;
     skip_reset = $test$plusargs("skip_reset");
+    min_reset  = $test$plusargs("min_reset");
     failures   = 0;
     checked    = 0;
     checking   = 1'b0;
@@ -92,11 +94,30 @@ module xcheck_tb;
     // the reset for three cycles of its own clock.
     rst_n   = skip_reset;
     presetn = skip_reset;
-    #40;
-    checking = 1'b1;
-    #10;
-    rst_n   = 1'b1;
-    presetn = 1'b1;
+    if (min_reset) begin
+      // Shortest resets from a common fall: rst_n low on three clk edges
+      // and presetn on three pclk edges.  The check starts as presetn
+      // rises, when its synchronizer has seen three edges.
+      fork
+        begin
+          repeat (3) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (3) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      checking = 1'b1;
+    end else begin
+      #40;
+      checking = 1'b1;
+      #10;
+      rst_n   = 1'b1;
+      presetn = 1'b1;
+    end
 
     repeat (cycles) @(posedge clk);
 

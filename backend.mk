@@ -119,6 +119,7 @@ backend: views picture
 
 xcheck:
 	scripts/xcheck.sh
+	scripts/xcheck.sh --min-reset
 
 scan-sim:
 	scripts/scan_shift_sim.sh $(FINAL_V)

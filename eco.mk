@@ -23,7 +23,7 @@ ECO_RUN_FME   := $(ECO_RUN)/build/fme
 ECO_FINAL_ODB := $(ECO_RUN_FME)/final/fme_final.odb
 ECO_FINAL_GDS := $(ECO_RUN_FME)/final/fme_final.gds
 ECO_VIEWS     := $(ECO_RUN_FME)/views
-ECO_LINKS     := Makefile flow.mk backend.mk eco.mk apb.mk design.json doc flow constraints scripts tests
+ECO_LINKS     := Makefile flow.mk backend.mk eco.mk handshake.mk design.json doc flow constraints scripts tests
 
 .PHONY: eco-src eco-synth eco-patch eco-finish eco-views eco-picture eco-bench eco-checks eco-clean
 

@@ -23,7 +23,7 @@ HS_RUN_FME    := $(HS_RUN)/build/fme
 HS_FINAL_ODB  := $(HS_RUN_FME)/final/fme_final.odb
 HS_LINKS      := Makefile flow.mk backend.mk eco.mk handshake.mk design.json doc eco flow scripts tests signoff
 
-.PHONY: handshake-src handshake-synth handshake-patch handshake-finish handshake-views handshake-picture handshake-bench handshake-checks handshake-clean
+.PHONY: handshake-src handshake-synth handshake-patch handshake-finish handshake-views handshake-picture handshake-tests handshake-bench handshake-checks handshake-clean
 
 handshake-src:     $(HS_PATCHED)
 handshake-synth:   $(HS_SYNTH)
@@ -120,6 +120,12 @@ handshake-checks:
 # --------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------
+
+# The handshake proof from a free power-up state, and the forced and
+# random power-ups of the patched RTL
+handshake-tests: $(HS_PATCHED)
+	$(PYTHON) tests/formal/apb_power_up.py --rtl $(HS_SRC)/rtl
+	$(PYTHON) tests/power_up/power_up.py --rtl $(HS_SRC)/rtl --mode both --jobs 4 --build $(HS_BUILD)/power_up
 
 handshake-bench: $(HS_PATCHED)
 	$(SIGNOFF) run $(HS_CONFIG) --only lock,design,bench --out build/signoff-handshake-bench

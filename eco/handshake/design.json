@@ -78,8 +78,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/fme_func.sdc",
-      "constraints/fme_shift.sdc"
+      "build/handshake/src/constraints/fme_func.sdc",
+      "build/handshake/src/constraints/fme_shift.sdc"
     ]
   },
   "goal": {

@@ -340,9 +340,10 @@ and ``scripts/xcheck.sh``).
 ===================================
 
 Release 1.1 cleared the core half of the APB handshake with the core
-reset. The finding below is fixed in release 1.1.1 by an ECO. The proof
-and the testbench run that cover it both fail on release 1.1's RTL
-(Brioude-FME functional verification, section 8).
+reset. The finding AP-01 below is fixed in release 1.1.1, and AP-02,
+which that fix brought in, in release 1.1.2, both by ECOs. Each fix has
+a proof and tests that fail without it (Brioude-FME functional
+verification, section 8).
 
 .. list-table::
    :header-rows: 1
@@ -368,26 +369,28 @@ and the testbench run that cover it both fail on release 1.1's RTL
        while the synchronized request is low. The acknowledge then
        falls only after the request, and the read data change only
        while the acknowledge is low.
-     - ``tests/formal/apb_handshake.py``, ``test=read_reset``, sign-off
+     - ``tests/formal/apb_handshake.py`` (release 1.1.1),
+       ``tests/formal/apb_power_up.py``, ``test=read_reset``, sign-off
        ``equiv`` and ``crossings``
    * - AP-02
-     - The fix makes the handshake's first reset wait for the APB reset
-       to clear the request. A power-up with both resets at their
-       3-cycle minimum and a request register powered up high can
-       release the core reset first, and leave ``ack_q`` high in the
-       idle state, which nothing then clears. The APB side starts no
-       access until it sees the acknowledge low.
-     - Medium
-     - The interface specification (section 7.1) and the integration
-       notes (section 7) ask for a power-up core reset that lasts one
-       ``clk`` cycle past the fourth ``pclk`` edge of the APB reset.
-     - A scratch simulation of ``fme_apb`` and both reset
-       synchronizers, outside the repository, with that power-up state
-       forced: released after 3 ``pclk`` cycles (30 ns) the next read
-       got no PREADY, released at 35.5 ns or later it was answered,
-       and release 1.1's RTL answered at 30 ns. The testbench (about
-       4.5 ``pclk`` cycles) and ``scripts/xcheck.sh`` (5 cycles) meet
-       the rule.
+     - With the fix of AP-01 alone, the handshake's first reset waits
+       for the APB reset to clear the request. A power-up with both
+       resets at their 3-cycle minimum from a common fall, and with
+       ``request_q``, both request synchronizer flops,
+       ``request_seen_q`` and ``ack_q`` powered up high in the idle
+       state, releases the core reset first and leaves ``ack_q`` high,
+       which nothing then clears. Every APB access from a few cycles
+       after the reset waits for ever.
+     - High
+     - The APB reset is brought into ``clk`` by a two-flop
+       synchronizer and clears ``core_state_q`` and ``ack_q`` at any
+       time. Each reset pin then needs only its own minimum at
+       power-up.
+     - ``tests/formal/apb_power_up.py`` (``idle``),
+       ``tests/power_up/power_up.py`` (forced state and 1,000 random
+       power-ups), the minimum power-up reset at the start of every
+       run of the release 1.1.2 bench, under sign-off's ``gatesim``
+       from random starts
 
 6 Notes
 =======

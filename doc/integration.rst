@@ -319,9 +319,7 @@ At power-up the sequence is as follows.
 1. Start ``clk`` and ``pclk``, and hold ``scan_en`` and ``test_mode``
    low.
 2. Hold ``rst_n`` and ``presetn`` low for the time in the table above,
-   then release them. At power-up ``rst_n`` must in addition stay low
-   until one ``clk`` cycle after the fourth ``pclk`` edge at which
-   ``presetn`` is low (interface specification, section 7.1).
+   in any order, then release them.
 3. Write RATE_ROW, RATE_COL and LAMBDA_DEFAULT over APB. They have no
    reset value and must be written before the first descriptor. An APB
    access during a core reset gets PSLVERR and writes nothing.

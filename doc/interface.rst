@@ -278,21 +278,18 @@ acted by then. A read whose PREADY rises less than two ``pclk`` cycles
 after ``rst_n`` falls always returns the value from before the reset. A
 write is applied once, a table write during the reset too.
 
-The core half of the handshake therefore takes its first reset from the
-core reset only once the APB reset has cleared the request. At power-up
-``rst_n`` must stay low until one ``clk`` cycle after the fourth
-``pclk`` edge at which ``presetn`` is low. With a shorter power-up reset
-the handshake can keep the state it powered up in, and the APB side can
-then wait for ever for the acknowledge to fall.
-
 7.2 APB reset
 -------------
 
 ``presetn`` low, held for at least three ``pclk`` cycles, resets the APB
-slave. It abandons an access in progress, which may or may not have been
-applied, and does not disturb the search. After the reset the APB side
-starts no access until it has seen the acknowledge low for two cycles.
-While the APB slave is in reset, PREADY is low.
+slave and, through a synchronizer in the core, the core half of its
+handshake. It abandons an access in progress, which may or may not have
+been applied, and does not disturb the search. After the reset the APB
+side starts no access until it has seen the acknowledge low for two
+cycles. While the APB slave is in reset, PREADY is low.
+
+At power-up each reset pin needs only its own minimum, in any order and
+overlap of the two, whatever state the flops power up in.
 
 The slave is still in reset on the first ``pclk`` edge after ``presetn``
 rises. An access whose setup phase starts on that edge is therefore

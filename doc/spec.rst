@@ -494,9 +494,9 @@ pclk    10 ns        APB slave, asynchronous to ``clk``
 ======  ===========  =====================================================
 
 Either clock may run slower than its rated period, provided that
-``clk`` runs at least as fast as ``pclk``. The limit lets the core see
-every APB request fall, which it must do to drop a table write that an
-APB reset abandons while the write waits for a block.
+``clk`` runs at least as fast as ``pclk``. The proof of the APB
+handshake from power-up assumes this limit (Brioude-FME functional
+verification, section 8.3).
 
 In scan shift both clocks run at 10 ns from the tester.
 
@@ -528,6 +528,7 @@ APB acknowledge                    clk to pclk           Two-flop synchronizer
 APB address, data and write flag   pclk to clk           Held while request is high
 Read data                          clk to pclk           Held while acknowledge is high
 Core reset view                    clk to pclk           Two-flop synchronizer
+APB reset                          pclk to clk           Two-flop synchronizer
 Reset pins                         outside to domain     Reset synchronizer
 =================================  ====================  ==========================
 
@@ -538,13 +539,21 @@ and the read data hold until the request has fallen, so the read data
 are stable for at least two ``pclk`` cycles before the APB side samples
 them, whatever the core reset does.
 
+The APB reset, brought into ``clk`` by a two-flop synchronizer, clears
+the core half at any time. It reaches the core about one ``pclk``
+cycle before the fall of the request that it clears and holds the core
+half idle for as long as the APB reset lasts, so the core takes no new
+access from the abandoned request. At power-up it clears whatever
+state the handshake came up in, however short the core reset was.
+
 6 Test
 ======
 
 Scan runs in the ``shift`` mode over 16 chains within 10% of each other
 in length. Flops are replaced by scan flops and stitched by location in
 the flow, and each chain crosses a clock domain at most once, through a
-lockup latch. The reset synchronizers are kept off the chains, and
+lockup latch. The reset synchronizers and the APB reset's synchronizer into ``clk``
+are kept off the chains, and
 ``test_mode`` gives the tester direct control of both resets. Clock gates
 take ``scan_en`` as their test enable.
 

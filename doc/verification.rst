@@ -529,8 +529,8 @@ correct patch, the pairing check bypassed and ``cur_quarter`` left
 untied, ``step`` leaves one cell unproven (``state_q[0]``), so the
 invariant is needed.
 
-8 APB handshake of release 1.1.1
-================================
+8 APB handshake of releases 1.1.1 and 1.1.2
+===========================================
 
 8.1 Proof
 ---------
@@ -647,6 +647,22 @@ lower, each bound fails. The synchronizers are modelled without
 metastability, and ``matched`` counts launches modulo eight, so eight
 abandoned launches in a row could hide an old answer. Exit codes are
 those of section 8.1.
+
+8.4 Power-up tests, release 1.1.2
+---------------------------------
+
+The bench patch of release 1.1.2 (``eco/handshake/tb.patch``) keeps
+``read_reset`` and starts every run with a power-up step: ``rst_n`` low
+on three ``clk`` edges and ``presetn`` on three to five ``pclk`` edges, in
+five orders, then a STATUS read that must return 000h within 3 wait
+states. From the zero start of the RTL runs the step cannot meet the
+fault of release 1.1.1, but sign-off's ``gatesim`` repeats it from
+random starts on both netlists. ``tests/power_up/power_up.py`` forces
+the power-up state that hangs release 1.1.1 and draws 1,000 random
+power-ups with the minimum resets. On release 1.1.1 it fails the forced
+case and 7 of the 1,000, and on release 1.1.2 and 1.1 every case
+passes. The stimulus, the derivation of the bound and the results are
+in ``eco/handshake/README.rst``.
 
 9 Scope
 =======

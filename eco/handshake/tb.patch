@@ -63,7 +63,7 @@
 +    int  data;
 +    bit  error;
 +    bit  ready;
-+    real lead;
++    real advance;
 +
 +    // Resets
 +    case (order)
@@ -90,13 +90,13 @@
 +      end
 +      CORE_ACROSS: begin
 +        rst_n = 1;
-+        lead = PCLK_PERIOD / 2.0 - 1.5 * clk_period;
++        advance = PCLK_PERIOD / 2.0 - 1.5 * clk_period;
 +        fork
 +          hold_apb_reset(apb_cycles);
 +          begin
 +            repeat (apb_cycles) @(posedge pclk);
-+            if (lead > 0.0)
-+              #(lead);
++            if (advance > 0.0)
++              #(advance);
 +            core_pulse();
 +          end
 +        join

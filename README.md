@@ -121,31 +121,43 @@ only while the synchronized request is low, and the request
 synchronizer has no reset (design specification, section 5.3). An
 access that meets a core reset is taken once, and a read returns the
 register as it stood when the core took the request (interface
-specification, section 7.1). The fault of release 1.1 that this
-removes is AP-01 of `doc/design_review.rst`. In exchange, at power-up
-`rst_n` must stay low until one `clk` cycle after the fourth `pclk`
-edge of the APB reset, or a handshake that powers up with its
-acknowledge high can hang the APB side (AP-02).
+specification, section 7.1). This removes AP-01 of
+`doc/design_review.rst`. Run 013 signed it off
+(`runs/013-release-1p1p1.rst`). Its RTL and bench patches, ECO script
+and proof (`eco/apb/`, `apb.mk`, `signoff/fme_1p1p1.toml`,
+`tests/formal/apb_handshake.py`) stay in the tree, outside the build
+and CI, and run as they are at commit c49edd5 (`make apb-views`,
+`make ci`).
 
-The change is an ECO on release 1.1's final database: the release 1.1
-RTL, bench and scripts stay as they are, and `eco/apb/` holds the RTL
-patch, the bench patch with a twelfth run `read_reset`, and the ECO
-script `eco/apb/eco.tcl`. The script finds the reset pins of the
-changed registers' D gates by structure, moves eight of them, adds two
-gates and routes the touched nets again. `signoff/fme_1p1p1.toml` signs
-the ECO off against the same limits, with a `[frozen]` table against
-release 1.1's final database that keeps placement, clock tree, pins,
-pin order, outline, ports and logic, and a goal of at most 10 added
-cells. `tests/formal/apb_handshake.py` proves that the read data hold
-from the acknowledge until the request falls, whatever the resets do.
-It and `read_reset` both fail on release 1.1's RTL (`eco/apb/README.rst`).
+### Release 1.1.2
 
-Run 013 signed release 1.1.1 off (`runs/013-release-1p1p1.rst`): 2
-cells added and none moved, setup at SS +6.6 ps (+6.8 in release 1.1)
-and hold at FF +8.8 ps. It was made in several make calls rather than
-one `make signoff`, and its views check was run again after commit
-5c83ad0 linked `doc/` into the ECO run folder (section 1 of the
-record).
+Release 1.1.2 keeps the change of release 1.1.1 and also clears the core
+half of the handshake from the APB reset, which a two-flop synchronizer
+brings into `clk` (design specification, section 5.3). At power-up each
+reset pin then needs only its own minimum, in any order, whatever state
+the flops power up in (interface specification, section 7.2). This
+removes AP-02, a power-up with both resets at their minimum that could
+leave the acknowledge high and every APB access waiting.
+
+The change is an ECO on release 1.1's final database, and
+`eco/handshake/` holds the RTL, bench and SDC patches and the ECO
+script `eco/handshake/eco.tcl`, which makes the release 1.1.1 edits,
+adds the two synchronizer flops on the request synchronizer's clock
+net, and builds the new handshake reset from three gates and an
+inverter. `signoff/fme_1p1p2.toml` signs it off against the same
+limits, with a `[frozen]` table against release 1.1's final database
+and a goal of at most 10 added cells. `tests/formal/apb_power_up.py`
+proves from a free power-up state, with resets of the minimum length,
+that the handshake is idle with the acknowledge low at every launch and
+that a read is answered within 7 `pclk` edges, besides the hold of the
+read data. `tests/power_up/power_up.py` forces the state that hangs
+release 1.1.1 and draws 1,000 random power-ups. Every run of the patched
+bench starts with a power-up at the minimum resets, which sign-off's
+gate-level runs repeat from random starts. The proof and the power-up
+test fail on release 1.1.1's RTL (`eco/handshake/README.rst`).
+
+Release 1.1.2 is not signed off yet. The figures above are release
+1.1.1's, from run 013.
 
 ### Release 1.2, in progress
 
@@ -155,8 +167,9 @@ high-precision vectors (design specification, sections 2.2 and 4.6).
 It is made as a functional ECO on release 1.1's final database, and
 `eco/` holds its RTL and bench patches, the new case file, the ECO
 script `eco/eco.tcl` and the configuration `signoff/fme_1p2.toml`.
-Its patch is written against release 1.1 and does not carry the
-release 1.1.1 fix, and `make signoff` no longer runs it. CI runs its
+Its patch is written against release 1.1 and carries neither the
+release 1.1.1 nor the release 1.1.2 fix, and `make signoff` does not
+run it. CI runs its
 patched bench, coverage and mutants.
 
 Done so far: the change's plan and review (`doc/design_review.rst`,
@@ -193,8 +206,9 @@ not applicable.
 ## Tools
 
 The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys
-with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python
-module, Python 3 and the installed `signoff` command, which is the
+with `read_slang`, SymbiYosys (`sby`) with ABC, Verilator, Icarus
+Verilog, KLayout with its Python module, Python 3 and the installed
+`signoff` command, which is the
 project's sign-off: only its `SIGNOFF PASS` signs the design off.
 
 ## Commands
@@ -202,20 +216,22 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | Command | Does |
 |---|---|
 | `.ci/run` | The CI test: `make -j4 ci` |
-| `make ci` | Lock, design, bench, mutants and coverage checks of release 1.1 and of the patched release 1.1.1 and 1.2 RTL and benches, the handshake proof of release 1.1.1, and beside them the flow through global placement with its constraint checks in both modes, `signoff --early` on the placed and stitched database, and the floorplan and scan target check |
+| `make ci` | Lock, design, bench, mutants and coverage checks of release 1.1 and of the patched release 1.1.2 and 1.2 RTL and benches, the handshake proof and power-up test of release 1.1.2, and beside them the flow through global placement with its constraint checks in both modes, `signoff --early` on the placed and stitched database, and the floorplan and scan target check |
 | `make bench` | The eleven bench runs through `signoff` |
 | `make model cases` | Throughput enumeration and test vectors |
 | `make place clone stitch image` | Synthesis, floorplan, scan swap, placement, cloning, stitching, picture |
 | `make cts grt route eco finish views picture` | Clock tree, global and detailed route, ECO, fill and GDS, hand-off views, layout picture |
-| `make signoff` | Release 1.1 to GDS and its views and its `signoff` run, then the release 1.1.1 ECO, its views, its `signoff` run (`SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv`) and the own checks on the ECO database |
-| `make apb-src apb-bench` | The patched release 1.1.1 RTL and bench in `build/apb/src`, and their lock, design and bench checks |
-| `make apb-patch apb-views` | The release 1.1.1 ECO on release 1.1's final database, then fill, GDS and the hand-off views in `build/apb/run` |
+| `make signoff` | Release 1.1 to GDS and its views and its `signoff` run, then the release 1.1.2 ECO, its views, its `signoff` run (`SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv`), the own checks on the ECO database and `make handshake-tests` |
+| `make handshake-src handshake-bench` | The patched release 1.1.2 RTL, bench and constraints in `build/handshake/src`, and their lock, design and bench checks |
+| `make handshake-patch handshake-views` | The release 1.1.2 ECO on release 1.1's final database, then fill, GDS and the hand-off views in `build/handshake/run` |
+| `make handshake-tests` | The release 1.1.2 handshake proof from power-up and the forced and random power-ups of its RTL |
 | `make eco-src eco-bench` | The patched release 1.2 RTL and bench in `build/eco/src`, and their lock, design and bench checks |
 | `make eco-patch eco-views` | The release 1.2 ECO on release 1.1's final database, then fill, GDS and the hand-off views in `build/eco/run` (not run to its end yet) |
-| `make backend-checks` | Four-state check, scan shift simulation, target measurement, stage slack table, clone and chain check, views check |
+| `make backend-checks` | Four-state check after long and after minimum resets, scan shift simulation, target measurement, stage slack table, clone and chain check, views check |
 | `python3 tests/formal/gating.py` | Equivalence of each gated unit with its release 1.0 RTL |
 | `python3 tests/formal/eco_equiv.py` | Equivalence of the release 1.2 patch (`eco/rtl.patch`) with release 1.1, descriptor bit 125 held at 0, for each unit and the top |
-| `python3 tests/formal/apb_handshake.py --rtl DIR` | Proof that the APB read data hold from the acknowledge until the request falls, whatever the resets do |
+| `python3 tests/formal/apb_power_up.py --rtl DIR` | Proof of the release 1.1.2 handshake from a free power-up state: read data hold, idle at every launch, bounded answer |
+| `python3 tests/power_up/power_up.py --rtl DIR` | First APB access after a minimum power-up reset, from the forced hang state of release 1.1.1 and 1,000 random starts |
 | `python3 tests/formal/prove.py N` | Equivalence proof of surviving mutant N |
 | `python3 scripts/breakdown.py --run A=ROOT [--run B=ROOT]` | Area by unit and class and power by unit and group, of one run or two |
 | `python3 scripts/integration_figures.py --run ROOT` | The run figures of the integration notes |
@@ -239,11 +255,12 @@ for the chip team.
 | `tb/` | Top-level testbench, the two-port memory model and its read counters, and the pending list |
 | `model/` | Reference model, throughput enumeration, vector generator |
 | `tests/cases/` | Vectors written by `model/gen_cases.py` |
-| `tests/formal/` | Equivalence of the gated units with release 1.0, of the release 1.2 patch with release 1.1, the APB handshake proof, and proofs of surviving mutants |
+| `tests/formal/` | Equivalence of the gated units with release 1.0, of the release 1.2 patch with release 1.1, the APB handshake proofs of releases 1.1.1 and 1.1.2, and proofs of surviving mutants |
+| `tests/power_up/` | Power-up test of the APB handshake, outside sign-off |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the Tcl stages from floorplan on |
 | `scripts/` | The project's own checks and report generators |
 | `signoff/` | Sign-off configuration and locked limits |
-| `eco/` | RTL and bench patches, cases and ECO script of release 1.2, and those of release 1.1.1 in `eco/apb/` |
+| `eco/` | RTL and bench patches, cases and ECO script of release 1.2, those of release 1.1.2 in `eco/handshake/`, and those of release 1.1.1 in `eco/apb/` |
 | `doc/` | Specification, interface, integration notes, design review, verification |
 | `runs/` | Run table, run records, generated tables and the layout pictures |

@@ -82,15 +82,16 @@ run. The table below gives them.
 | 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1 | 60a6a67 | 7b1b3ed | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1.1 | 8d59c40 | f3a8a0d | 013 | `SIGNOFF PASS`, 29 passed; release run `SIGNOFF PASS`, 30 passed |
+| 1.1.2 | not yet | not yet | 014 (not ended) | ECO started, not signed off |
 | 1.2 | not yet | not yet | none | ECO developed, no release run |
 
 Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`
 in an empty build folder rebuild its database (135 minutes at 8
 threads), and commit f2c367d holds its records. Release 1.1 is built
-the same way from its database commit. From release 1.1.1 on, `make
-signoff` rebuilds release 1.1 from its frozen RTL and scripts and then
-applies the release 1.1.1 ECO, so both databases come from one
-checkout.
+the same way from its database commit. `make signoff` rebuilds release
+1.1 from its frozen RTL and scripts and then applies the release 1.1.2
+ECO, so both databases come from one checkout. Release 1.1.1 is built
+the same way at commit c49edd5.
 
 Release 1.1 clocks 127 register banks through clock gates in place of
 their enable multiplexers (design specification, section 4.5). Its RTL
@@ -156,8 +157,12 @@ bench starts with a power-up at the minimum resets, which sign-off's
 gate-level runs repeat from random starts. The proof and the power-up
 test fail on release 1.1.1's RTL (`eco/handshake/README.rst`).
 
-Release 1.1.2 is not signed off yet. The figures above are release
-1.1.1's, from run 013.
+Release 1.1.2 is not signed off. Run 014 rebuilt release 1.1 on a new
+machine (the routed and final files with run 012's MD5 sums,
+`SIGNOFF PASS fme: 29 passed`, its recorded figures equal to run 011's)
+and started the release 1.1.2 ECO on it, whose layout and sign-off had
+not ended when the run was recorded (`runs/014-release-1p1p2.rst`). The
+figures in the tables above are release 1.1.1's, from run 013.
 
 ### Release 1.2, in progress
 
@@ -195,10 +200,13 @@ checks. In run 013 this took about 200 minutes at 8 threads
 in detailed routing and 39 in the two ECO passes, 42 for the release
 1.1.1 ECO, 28 of them in its detailed routing, and the rest for views,
 both sign-off runs and the own checks, with about 21.6 GB of memory at
-its peak. Run 011 (release 1.1 alone) took 205 minutes on a slower
-machine. Run 009 (release 1.0) took
+its peak. On the machine of run 014, release 1.1 took 237 minutes to
+its final database (104 in detailed routing, 76 in the shift ECO pass),
+and the release 1.1.2 ECO's detailed routing ran for over an hour. Run
+011 (release 1.1 alone) took 205 minutes. Run 009 (release 1.0) took
 135 minutes. At a fixed thread count the databases repeat exactly (runs
-008 and 009 gave the same MD5 sums up to the routed database). With the
+008 and 009 gave the same MD5 sums up to the routed database, and runs
+012, 013 and 014 from the routed database to the final netlist). With the
 locked limits, testbench and cases in the folder beside the checkout
 that `signoff lock` reads, the lock check compares them; without, it is
 not applicable.
@@ -236,10 +244,11 @@ project's sign-off: only its `SIGNOFF PASS` signs the design off.
 | `python3 scripts/breakdown.py --run A=ROOT [--run B=ROOT]` | Area by unit and class and power by unit and group, of one run or two |
 | `python3 scripts/integration_figures.py --run ROOT` | The run figures of the integration notes |
 
-CI took 6.0 minutes (363 s) on a clean clone of commit d675dd1 with an
-empty HOME (`.ci/run`, exit status 0), with no other run on the
-machine. It runs the checks of releases 1.1, 1.1.1 and 1.2 side by side
-(`make -j4`).
+CI took 15.9 minutes (954 s) on a clean clone of commit ea6aae5 with an
+empty HOME (`.ci/run`, exit status 0), beside a detailed routing run on
+8 threads. Alone on the machine it took 6.0 minutes at commit d675dd1,
+before the power-up test was added. It runs the checks of releases 1.1,
+1.1.2 and 1.2 side by side (`make -j4`).
 
 The hand-off views are written to `build/fme/views/`: GDS, LEF, Liberty
 at SS, TT and FF, the netlist, SPEF for each corner, and the SDC of each

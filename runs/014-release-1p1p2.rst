@@ -136,7 +136,57 @@ line is wrong, and the script should read the SDC again before it
 reports. The other changed registers have at least 170 ps of setup and
 19 ps of hold slack there.
 
-5 Stage times
+5 Sign-off of release 1.1.2
+===========================
+
+``signoff run signoff/fme_1p1p2.toml --record`` on the ECO database
+started at 07:31 and ended as below after 21 minutes. Its record check
+wrote 15 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS fme_1p1p2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst slack by mode and corner, in ps, is given below with release
+1.1's from the same run.
+
+=====  ======  ==============  ==============  ==============  ==============
+Mode   Corner  Setup, 1.1      Setup, 1.1.2    Hold, 1.1       Hold, 1.1.2
+=====  ======  ==============  ==============  ==============  ==============
+func   SS      +6.8            +6.6            +23.7           +23.5
+func   TT      +133.6          +132.9          +14.4           +14.9
+func   FF      +186.7          +186.9          +8.8            +8.8
+shift  SS      +718.5          +709.1          +23.7           +23.5
+shift  TT      +775.0          +768.5          +14.4           +14.9
+shift  FF      +805.6          +800.6          +8.8            +8.8
+=====  ======  ==============  ==============  ==============  ==============
+
+The figures of ``frozen`` and ``goals`` are given below. ``frozen`` kept
+placement, clock tree, pins, pin order, outline, ports and logic, with
+the changed and new registers under ``except``.
+
+=========================  ==============  ===========
+Figure                     Value           Bar
+=========================  ==============  ===========
+Cells added                6               at most 10
+Cells removed              0
+Cells resized              0
+Cells moved                0
+Nets rerouted              476
+Die area                   18,383.5 um2    19,000 um2
+Power, workload at TT      40.79 mW        51.3 mW
+=========================  ==============  ===========
+
+``crossings`` passed 10 of 10 items with the new synchronizer,
+``equiv`` 6 of 6 against the synthesis of the patched RTL, ``gatesim``
+24 of 24 (every run of the patched bench, power-up step included, on
+both netlists from three random starts and from all ones), coverage
+99.55 % of lines and 98.08 % of branches, and mutants 29 of 30 and 19
+of 20 (survivors 8 and 106). Placed cells 62,706 (62,700 in release
+1.1), cell area 8,607.2 um2, IR drop 1.23 %, clock skew 64.0 ps, port
+skew 18.0 ps.
+
+6 Stage times
 =============
 
 The release 1.1 stages of this machine took longer than those of run
@@ -156,9 +206,10 @@ Sign-off of release 1.1                34 min, beside the ECO
 Patched synthesis                      3 min
 ECO script                             78 min
 ECO passes and finish                  13 min
+Sign-off of release 1.1.2              21 min
 =====================================  ==========================
 
-6 Tests on the RTL
+7 Tests on the RTL
 ==================
 
 The checks of the patched RTL that need no layout were run at commit
@@ -177,15 +228,16 @@ CI (``.ci/run``, clean clone of ea6aae5)        Exit 0 in 954 s, mutants and cov
                                                 patched bench passed
 ==============================================  ============================================
 
-7 Not checked
+8 Not checked
 =============
 
-Release 1.1.2's sign-off run of ``signoff/fme_1p1p2.toml`` started at
-07:31 on the finished ECO database and had not ended when this record
-was written, so release 1.1.2 has no sign-off verdict, and its views,
-own checks on the layout and release run were not reached in this run.
-The calls of section 1 are not one ``make signoff``. The xcheck at
-minimum resets passes on release 1.1.1's RTL too, so it does not cover
-AP-02. The bench's power-up step meets the hang state only from random
-starts at gate level (about one start in 128), and ``tests/power_up``
-is the test that always meets it.
+The own checks on the release 1.1.2 database (``make handshake-checks``,
+started after its views at 07:48), ``make handshake-tests`` after the
+sign-off, and a ``--release`` run had not ended when this record was
+written, and the stage slack table, the clone list and the figures of
+the integration notes were not regenerated from this database. The
+calls of section 1 are not one ``make signoff``. The xcheck at minimum
+resets passes on release 1.1.1's RTL too, so it does not cover AP-02.
+The bench's power-up step meets the hang state only from random starts
+at gate level (about one start in 128), and ``tests/power_up`` is the
+test that always meets it.

@@ -12,4 +12,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells
 011-release-1p1,2026-12-21,final (GDS and views; sign-off run SIGNOFF PASS; release run),6.8,0,8.8,0,0,8606.3,62700
 012-eco-trial,2026-12-21,ECO detailed routing not finished at the record; release 1.1 rebuilt and SIGNOFF PASS (29) with its run 011 figures,6.8,0,8.8,0,0,8606.3,62700
 013-release-1p1p1,2026-12-22,final after the release 1.1.1 ECO (GDS and views; sign-off run SIGNOFF PASS 29; release 1.1 rebuilt with run 012 MD5 sums and SIGNOFF PASS 29),6.6,0,8.8,0,0,8606.5,62702
-014-release-1p1p2,2026-12-22,release 1.1 rebuilt (run 012 MD5 sums from the routed database on) and SIGNOFF PASS 29; release 1.1.2 ECO detailed routing not finished at the record,6.8,0,8.8,0,0,8606.3,62700
+014-release-1p1p2,2026-12-22,final after the release 1.1.2 ECO (GDS and views; sign-off run SIGNOFF PASS 29; release 1.1 rebuilt with run 012 MD5 sums from the routed database on and SIGNOFF PASS 29),6.6,0,8.8,0,0,8607.2,62706

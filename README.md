@@ -9,55 +9,53 @@ flat hard macro, `fme`, in ASAP7 at 1.125 GHz (889 ps), with seven
 
 ![Routed fme macro, signal layers M2 to M7](runs/fme_final.png)
 
-The picture is the final GDS of run 013 (release 1.1.1), drawn by
+The picture is the final GDS of run 014 (release 1.1.2), drawn by
 `flow/scripts/gds_image.py` (`make picture`) with the signal layers M2
 to M7 only. The seven memories are the areas that only supply straps
 cross, three in the north row and four in the south row.
 
 ## Targets and results
 
-Every figure below comes from run 013, the release 1.1.1 ECO on a
-rebuild of release 1.1 in a clean clone (record in
-`runs/013-release-1p1p1.rst`), unless its row names another source.
+Every figure below comes from the sign-off run of run 014, the release
+1.1.2 ECO on a rebuild of release 1.1 (record in
+`runs/014-release-1p1p2.rst`), unless its row names another source.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup at SS | 889 ps, slack 0 | +6.6 ps in func (TT +132.9 ps, FF +187.5 ps); shift +709.9 ps |
+| Core clock, setup at SS | 889 ps, slack 0 | +6.6 ps in func (TT +132.9 ps, FF +186.9 ps); shift +709.1 ps |
 | Hold at SS, TT and FF | 0 ps | +23.5 ps at SS, +14.9 ps at TT, +8.8 ps at FF |
 | Cost latency, last row read to comparator | 22 cycles | 21 (bench workload) |
 | Block time, two moves per precision | 4,700 cycles | mean 4,415.9 (bench workload), worst 4,582 (`model/enumeration.txt`) |
-| Cells | 150,000 allowed (planned size: design specification, section 4.4) | 54,024 after synthesis of release 1.1 (50,682 logic cells), 62,702 placed |
+| Cells | 150,000 allowed (planned size: design specification, section 4.4) | 54,024 after synthesis of release 1.1 (50,682 logic cells), 62,706 placed |
 | Outline, die | 1.6:1 rectangle, at most 20,500 um2; goal at most 19,000 um2 | 171.504 x 107.190 um, 1.6000:1, 18,383.5 um2 |
 | Outline, core | 2.16 um inside the die | 167.184 x 102.870 um, 1.6252:1, 17,198.2 um2 |
 | Starting utilization | 56% | 55.8% (62.0% final) |
-| Power on the workload at TT | goal at most 51.3 mW (release 1.0) | 40.9 mW: memories 19.3, registers 8.1, logic 6.9, clock tree 6.6 |
-| ECO size | release 1.1.1 goal at most 10 added cells | 2 added, none removed, resized or moved |
-| Scan chains | 16, within 10% | 16 chains of 509 to 518 flops, every gated flop and clone on a chain |
-| SLVT share | at most 32% of cells | 10.7% (6,714 of 62,702) |
-| Pin sides | streams west, result east, APB and clocks north | 0 of 425 pins off their side |
-| Signal layers | M1 to M7 | no signal wire above M7 |
-| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 64.1 ps, port skew 18.0 ps, clock slew 47.0 ps |
+| Power on the workload at TT | goal at most 51.3 mW (release 1.0) | 40.8 mW: memories 19.3, registers 8.1, logic 6.8, clock tree 6.6 |
+| ECO size | release 1.1.2 goal at most 10 added cells | 6 added, none removed, resized or moved |
+| Scan chains | 16, within 10% | 16 chains of 509 to 518 flops, every gated flop and clone on a chain (run 013) |
+| SLVT share | at most 32% of cells | 10.7% (6,714 of 62,702, run 013) |
+| Pin sides | streams west, result east, APB and clocks north | 0 of 425 pins off their side (run 013) |
+| Signal layers | M1 to M7 | no signal wire above M7 (run 013) |
+| Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 64.0 ps, port skew 18.0 ps, clock slew 47.0 ps |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 293.7 ps (320), worst load 14.4 fF (23.04), every port buffered |
 | DRC, LVS | no error beyond a stock block's | 0 and clean |
-| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.24% at 40.9 mW (workload at TT) |
+| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.23% at 40.8 mW (workload at TT) |
 | Bench runs | all pass | 12 of 12 with the patched bench, memory reads counted per block |
-| Coverage | 90% of lines and branches | 99.8% and 98.4% |
+| Coverage | 90% of lines and branches | 99.6% and 98.1% |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 |
 
-Release 1.1.1 is **signed off**: in run 013 `signoff run
-signoff/fme_1p1p1.toml` ended `SIGNOFF PASS fme_1p1p1: 29 passed`,
-with the lock check comparing the limits, the testbench and the test
-cases with the locked copies beside the clone, and every own check
-passed on the ECO database. `signoff run signoff/fme_1p1p1.toml
---release` on that database ended `SIGNOFF PASS fme_1p1p1: 30 passed;
-not applicable: antenna, rebuilt, levels, faults`, the record check
-included. The same run rebuilt
-release 1.1 with the MD5 sums of run 012 and signed it off again
-(`SIGNOFF PASS fme: 29 passed`, its 17 recorded figures equal to run
-011's). Against release 1.0 (run 009) the die is 10.2% smaller
-(20,477.4 um2 before) and the power on the workload 20% lower (51.3 mW
-before), at the same clock, function and bench figures. `tb/pending`
-is empty.
+Release 1.1.2 is **signed off** by its sign-off run: in run 014
+`signoff run signoff/fme_1p1p2.toml --record` ended `SIGNOFF PASS
+fme_1p1p2: 29 passed`, with the lock check comparing the limits, the
+testbench and the test cases with the locked copies beside the
+checkout. The same run rebuilt release 1.1 with run 012's MD5 sums from
+the routed database on and signed it off again (`SIGNOFF PASS fme: 29
+passed`, its 17 recorded figures equal to run 011's). A `--release` run
+of release 1.1.2 and the own checks on its database had not ended when
+the run was recorded. Against release 1.0 (run 009) the die is 10.2%
+smaller (20,477.4 um2 before) and the power on the workload 20% lower
+(51.3 mW before), at the same clock, function and bench figures.
+`tb/pending` is empty.
 
 The stage slack table, s00 to s14 and every register outside the
 stages, the bank clock gates in a row of their own, is
@@ -82,7 +80,7 @@ run. The table below gives them.
 | 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1 | 60a6a67 | 7b1b3ed | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1.1 | 8d59c40 | f3a8a0d | 013 | `SIGNOFF PASS`, 29 passed; release run `SIGNOFF PASS`, 30 passed |
-| 1.1.2 | not yet | not yet | 014 (not ended) | ECO started, not signed off |
+| 1.1.2 | e24d906 | see the run record | 014 | `SIGNOFF PASS`, 29 passed; no release run yet |
 | 1.2 | not yet | not yet | none | ECO developed, no release run |
 
 Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`
@@ -157,12 +155,9 @@ bench starts with a power-up at the minimum resets, which sign-off's
 gate-level runs repeat from random starts. The proof and the power-up
 test fail on release 1.1.1's RTL (`eco/handshake/README.rst`).
 
-Release 1.1.2 is not signed off. Run 014 rebuilt release 1.1 on a new
-machine (the routed and final files with run 012's MD5 sums,
-`SIGNOFF PASS fme: 29 passed`, its recorded figures equal to run 011's)
-and started the release 1.1.2 ECO on it, whose layout and sign-off had
-not ended when the run was recorded (`runs/014-release-1p1p2.rst`). The
-figures in the tables above are release 1.1.1's, from run 013.
+Run 014 made the ECO on a rebuild of release 1.1: 6 cells added and
+none moved, 476 nets rerouted, setup at SS +6.6 ps and hold at FF +8.8
+ps (`runs/014-release-1p1p2.rst`).
 
 ### Release 1.2, in progress
 
@@ -202,7 +197,7 @@ in detailed routing and 39 in the two ECO passes, 42 for the release
 both sign-off runs and the own checks, with about 21.6 GB of memory at
 its peak. On the machine of run 014, release 1.1 took 237 minutes to
 its final database (104 in detailed routing, 76 in the shift ECO pass),
-and the release 1.1.2 ECO's detailed routing ran for over an hour. Run
+and the release 1.1.2 ECO 78 minutes (58 in its detailed routing). Run
 011 (release 1.1 alone) took 205 minutes. Run 009 (release 1.0) took
 135 minutes. At a fixed thread count the databases repeat exactly (runs
 008 and 009 gave the same MD5 sums up to the routed database, and runs

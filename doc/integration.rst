@@ -24,7 +24,7 @@ floorplan database of the frozen outline, which
 ``flow/scripts/floorplan.tcl`` writes for the netlist synthesized at RTL
 freeze. Pins and supply pins
 are not moved by any later stage. Timing, insertion delay, IR drop, scan
-chain and port cell figures were read from run 013, the release 1.1.1
+chain and port cell figures were read from run 014, the release 1.1.2
 ECO on a rebuild of release 1.1 on its frozen outline, whose sign-off
 run ended ``SIGNOFF PASS``, by ``scripts/integration_figures.py``. Each
 of those figures is in a table whose introducing sentence names its
@@ -125,15 +125,15 @@ The drop is measured inside the macro from its M9 pins, which the
 analysis holds at an ideal supply. The drop of the chip's own grid up to
 those pins adds to it. The limit is 3% of the supply on each rail.
 
-The table below gives the static drop of run 013. The sign-off figure
+The table below gives the static drop of run 014. The sign-off figure
 is at the power of the bench workload at TT (0.7 V). The flow's own
 estimate uses the tool's default activity at SS (0.63 V) and is given
 for comparison, because it shows how far the drop moves with activity.
 
 ===================================  ===========  ====================  ====================
-Analysis (run 013)                   Power        VDD                   VSS
+Analysis (run 014)                   Power        VDD                   VSS
 ===================================  ===========  ====================  ====================
-Sign-off, workload at TT             40.9 mW      8.5 mV (1.21%)        8.7 mV (1.24%)
+Sign-off, workload at TT             40.8 mW      8.5 mV (1.21%)        8.6 mV (1.23%)
 Flow estimate, default activity, SS  61 mW        13.5 mV (2.14%)       13.0 mV (2.07%)
 Memories in the sign-off power       19.3 mW
 ===================================  ===========  ====================  ====================
@@ -155,7 +155,7 @@ each bank toward the mean arrival.
 Insertion delay is the arrival of the rising edge from the clock pin,
 midway between its early and late value under the functional SDC's
 derates. The table below was measured with OpenROAD on the final
-database of run 013 with the sign-off parasitics, from an ideal edge at
+database of run 014 with the sign-off parasitics, from an ideal edge at
 the pin. The last column is the mean with the BUFx2_ASAP7_75t_R driver
 that the SDC puts on every input, which is the reference of the port
 budgets in section 6 and the figure the sign-off run reports. The
@@ -167,14 +167,14 @@ Corner  ``clk``      ``clk`` registers   ``clk`` memory      ``pclk``     ``pclk
         mean (ps)    min .. max (ps)     pins min .. max     mean (ps)    min .. max (ps)     clk / pclk (ps)
                                          (ps)
 ======  ===========  ==================  ==================  ===========  ==================  ==================
-SS      304.1        283.2 .. 347.2      258.9 .. 378.6      116.9        112.0 .. 120.1      341.3 / 137.1
+SS      304.1        283.2 .. 347.2      258.9 .. 378.6      116.9        112.0 .. 120.1      341.4 / 137.1
 TT      227.8        211.3 .. 259.4      192.1 .. 284.4      86.6         83.8 .. 88.7        250.6 / 99.5
 FF      184.4        170.4 .. 210.3      153.9 .. 231.4      69.5         68.0 .. 71.1        199.2 / 78.5
 ======  ===========  ==================  ==================  ===========  ==================  ==================
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. The next table gives the
-rising-edge values of the run 013 views, with the input capacitance of
+rising-edge values of the run 014 views, with the input capacitance of
 the clock pins. These arcs come from the timing model's own analysis in
 the views step and do not equal the measured figures above.
 
@@ -191,7 +191,7 @@ For balancing, the chip tree must treat the ``clk`` pin as a sink whose
 registers see the edge one mean insertion delay later. The port budgets
 of section 6 count from that mean arrival, and every register on a port
 path lies within 44 ps of it at every corner (18.0 ps at most in run
-013). The two clocks need no balancing against each other in functional
+014). The two clocks need no balancing against each other in functional
 mode, because every crossing between them passes a synchronizer or
 carries data held stable across it, and is bounded with no hold check.
 
@@ -232,7 +232,7 @@ budget of 2,000 ps against the clock of its domain.
 --------------------
 
 The table below gives the cell at each port and the first or last
-register, as traced through the final netlist of run 009. In run 013
+register, as traced through the final netlist of run 009. In run 014
 the same registers sit behind the ports, the skid buffer, queue and
 result registers on their bank clock gates, whose enables the valid and
 ready inputs reach, and ``res_ready`` is buffered by a
@@ -280,14 +280,14 @@ Inputs that the design ignores have no cell and no load in the macro:
 6.3 Timing at sign-off
 ----------------------
 
-The table below gives the worst slack of run 013 in each mode and
+The table below gives the worst slack of run 014 in each mode and
 corner, in ps.
 
 =====  ========  ========  ========  ========  ========  ========
 Mode   SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
 =====  ========  ========  ========  ========  ========  ========
-func   +6.6      +23.5     +132.9    +14.9     +187.5    +8.8
-shift  +709.9    +23.5     +769.1    +14.9     +801.0    +8.8
+func   +6.6      +23.5     +132.9    +14.9     +186.9    +8.8
+shift  +709.1    +23.5     +768.5    +14.9     +800.6    +8.8
 =====  ========  ========  ========  ========  ========  ========
 
 7 Resets
@@ -345,10 +345,10 @@ must be held low, and ``scan_out`` carries no data.
 
 Chains are stitched by location after placement, so their membership,
 lengths and lockup latches are rebuilt by every run. The chain count and
-pins are fixed. The table below gives the chains of run 013.
+pins are fixed. The table below gives the chains of run 014.
 
 ==========================  ===============================================
-Item (run 013)              Value
+Item (run 014)              Value
 ==========================  ===============================================
 Chain length                509 to 518 flops
 Scan flops on chains        8,167 of 8,167
@@ -510,7 +510,7 @@ next edge at the registers. The functional models are held to the
 budgets of section 6.1. The shift models hold every ``scan_in`` and
 ``scan_out`` pin to the shift budget of 2,000 ps at 10 ns with a 25 ps
 setup uncertainty, against whichever clock its arcs name. The table
-below gives the least margins found on the views of run 013, in ps.
+below gives the least margins found on the views of run 014, in ps.
 
 ======  ==================  ==================  ===========  ============
 Corner  Functional inputs   Functional outputs  ``scan_in``  ``scan_out``
@@ -543,7 +543,7 @@ therefore are estimates:
 The port budgets and the setup, hold and clock-to-output arcs of the
 Liberty views do not depend on the model, because no port path reaches a
 memory without a register between.
-The worst paths of run 013 (setup at SS from ``u_hfilter.hout_vcoef[42]``
+The worst paths of run 014 (setup at SS from ``u_hfilter.hout_vcoef[42]``
 into ``u_vfilter.vprod_low_s06_q[274]``, hold at FF from
 ``u_cost.row_coef_s10_q[25]`` into ``u_cost.block_rows_q[25]``) are not
 memory paths.

@@ -132,8 +132,8 @@ clk registers' data pins when it is read, does not cover that pin in the
 script's session, and the path is timed as one between two unrelated
 clocks. The ECO passes, which read the SDC on the patched database, and
 the trial of section 3 time it under its bound (721.8 ps). The report
-line is wrong, and the script should read the SDC again before it
-reports. The other changed registers have at least 170 ps of setup and
+line was wrong; the script now reads the SDC again before it reports
+(section 8). The other changed registers have at least 170 ps of setup and
 19 ps of hold slack there.
 
 5 Sign-off of release 1.1.2
@@ -228,16 +228,41 @@ CI (``.ci/run``, clean clone of ea6aae5)        Exit 0 in 954 s, mutants and cov
                                                 patched bench passed
 ==============================================  ============================================
 
-8 Not checked
+8 Checks after the record
+=========================
+
+The calls below ran on the same database after the record was written,
+at commit 2446bb5 and, for the script rerun, with its change.
+
+==============================================  ============================================
+Check                                           Result
+==============================================  ============================================
+``make handshake-checks``                       Pass: both xcheck runs, scan shift (16
+                                                chains, 2,185 bits), ``MEASURE PASS``, stage
+                                                slack (8,175 flops), clone chains (29
+                                                registers, 99 copies), ``VIEWS PASS`` 20/20
+``make handshake-tests``                        Proof 7 of 7 proved (31 s); power-up 1001
+                                                of 1001 passed
+``signoff run signoff/fme_1p1p2.toml            ``SIGNOFF PASS fme_1p1p2: 30 passed``
+--release``
+``eco/handshake/eco.tcl``, SDC read again       Rerun by ``make handshake-patch``: database
+before its report                               MD5 equal to the first run's, SPEF MD5
+                                                differs (not compared); ``paths.rpt`` now
+                                                gives the new first flop 729.1 ps of setup
+                                                under its bound and no hold check
+==============================================  ============================================
+
+``runs/stage_slack.rst`` and ``runs/clone_list.rst`` and the run
+figures of the integration notes were regenerated from this database
+(``scripts/integration_figures.py --label "run 014"``).
+
+9 Not checked
 =============
 
-The own checks on the release 1.1.2 database (``make handshake-checks``,
-started after its views at 07:48), ``make handshake-tests`` after the
-sign-off, and a ``--release`` run had not ended when this record was
-written, and the stage slack table, the clone list and the figures of
-the integration notes were not regenerated from this database. The
-calls of section 1 are not one ``make signoff``. The xcheck at minimum
-resets passes on release 1.1.1's RTL too, so it does not cover AP-02.
-The bench's power-up step meets the hang state only from random starts
-at gate level (about one start in 128), and ``tests/power_up`` is the
-test that always meets it.
+The calls of section 1 are not one ``make signoff``. The finish, views
+and sign-off were not run again after the script rerun, whose database
+equals the signed-off one; the rerun's SPEF was not compared line by
+line with the first. The xcheck at minimum resets passes on release
+1.1.1's RTL too, so it does not cover AP-02. The bench's power-up step
+meets the hang state only from random starts at gate level (about one
+start in 128), and ``tests/power_up`` is the test that always meets it.

@@ -428,6 +428,11 @@ write_spef $output.spef
 read_spef -corner slow $output.spef
 read_spef -corner fast $output.spef
 
+# The constraints were read before the new synchronizer flops existed,
+# so their crossing bound does not name them yet: read them again.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
 set channel [open $reports/paths.rpt w]
 foreach name [concat $free_registers $gated_registers $new_registers] {
   set pin "[[find_register $name] getName]/D"

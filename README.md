@@ -16,9 +16,11 @@ cross, three in the north row and four in the south row.
 
 ## Targets and results
 
-Every figure below comes from the sign-off run of run 014, the release
-1.1.2 ECO on a rebuild of release 1.1 (record in
-`runs/014-release-1p1p2.rst`), unless its row names another source.
+Every figure below comes from run 014, the release 1.1.2 ECO on a
+rebuild of release 1.1 (record in `runs/014-release-1p1p2.rst`): from
+its sign-off run, except the rows on scan chains, SLVT share, pin sides
+and signal layers, which `make handshake-checks` (`scripts/measure_targets.tcl`)
+read from its final database.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -32,10 +34,10 @@ Every figure below comes from the sign-off run of run 014, the release
 | Starting utilization | 56% | 55.8% (62.0% final) |
 | Power on the workload at TT | goal at most 51.3 mW (release 1.0) | 40.8 mW: memories 19.3, registers 8.1, logic 6.8, clock tree 6.6 |
 | ECO size | release 1.1.2 goal at most 10 added cells | 6 added, none removed, resized or moved |
-| Scan chains | 16, within 10% | 16 chains of 509 to 518 flops, every gated flop and clone on a chain (run 013) |
-| SLVT share | at most 32% of cells | 10.7% (6,714 of 62,702, run 013) |
-| Pin sides | streams west, result east, APB and clocks north | 0 of 425 pins off their side (run 013) |
-| Signal layers | M1 to M7 | no signal wire above M7 (run 013) |
+| Scan chains | 16, within 10% | 16 chains of 509 to 518 flops, every gated flop and clone on a chain |
+| SLVT share | at most 32% of cells | 10.7% (6,714 of 62,706) |
+| Pin sides | streams west, result east, APB and clocks north | 0 of 425 pins off their side |
+| Signal layers | M1 to M7 | no signal wire above M7 |
 | Clock skew and port registers | port registers within 44 ps of the mean, clock slew 60 ps at TT | skew 64.0 ps, port skew 18.0 ps, clock slew 47.0 ps |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at each port | worst slew 293.7 ps (320), worst load 14.4 fF (23.04), every port buffered |
 | DRC, LVS | no error beyond a stock block's | 0 and clean |
@@ -50,9 +52,10 @@ fme_1p1p2: 29 passed`, with the lock check comparing the limits, the
 testbench and the test cases with the locked copies beside the
 checkout. The same run rebuilt release 1.1 with run 012's MD5 sums from
 the routed database on and signed it off again (`SIGNOFF PASS fme: 29
-passed`, its 17 recorded figures equal to run 011's). A `--release` run
-of release 1.1.2 and the own checks on its database had not ended when
-the run was recorded. Against release 1.0 (run 009) the die is 10.2%
+passed`, its 17 recorded figures equal to run 011's). The `--release`
+run of release 1.1.2 ended `SIGNOFF PASS fme_1p1p2: 30 passed`, and the
+own checks on its database (`make handshake-checks`) and the handshake
+proof and power-up tests (`make handshake-tests`) passed. Against release 1.0 (run 009) the die is 10.2%
 smaller (20,477.4 um2 before) and the power on the workload 20% lower
 (51.3 mW before), at the same clock, function and bench figures.
 `tb/pending` is empty.
@@ -61,7 +64,7 @@ The stage slack table, s00 to s14 and every register outside the
 stages, the bank clock gates in a row of their own, is
 `runs/stage_slack.rst`, and the cloned-register list with each copy's
 loads and chain position is `runs/clone_list.rst`. Both are generated
-from run 013's final database by `make stage-slack` and
+from run 014's final database by `make stage-slack` and
 `make clone-chains` in the ECO run folder.
 
 Setup at SS (+6.6 ps) and hold at FF (+8.8 ps) meet the limits with
@@ -80,7 +83,7 @@ run. The table below gives them.
 | 1.0 | 1c7db60 | f2c367d | 009 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1 | 60a6a67 | 7b1b3ed | 011 | `SIGNOFF PASS`; release run `SIGNOFF PASS`, 29 passed |
 | 1.1.1 | 8d59c40 | f3a8a0d | 013 | `SIGNOFF PASS`, 29 passed; release run `SIGNOFF PASS`, 30 passed |
-| 1.1.2 | e24d906 | see the run record | 014 | `SIGNOFF PASS`, 29 passed; no release run yet |
+| 1.1.2 | e24d906 | see the run record | 014 | `SIGNOFF PASS`, 29 passed; release run `SIGNOFF PASS`, 30 passed |
 | 1.2 | not yet | not yet | none | ECO developed, no release run |
 
 Release 1.0 stays buildable: `git checkout 1c7db60` and `make signoff`

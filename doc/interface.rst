@@ -292,6 +292,8 @@ At power-up each reset pin needs only its own minimum, in any order and
 overlap of the two, whatever state the flops power up in.
 
 The slave is still in reset on the first ``pclk`` edge after ``presetn``
-rises. An access whose setup phase starts on that edge is therefore
-answered one cycle late, PSLVERR included, and not at once as section
-6.2 gives.
+rises. An access set up on that edge that gets PSLVERR gets it one cycle
+late, not at once as section 6.2 gives. The slave takes a register
+access no earlier than the fifth ``pclk`` edge after ``presetn`` rises,
+so one set up on the first, second or third edge waits three, two or one
+cycle longer than usual.
